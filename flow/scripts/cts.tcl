@@ -52,7 +52,8 @@ estimate_parasitics -placement
 
 # Each memory clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf
 # buffer of the register tree, so the memory is clocked with the registers around it. On a leaf net itself
-# the long wire to the pin would slow the clock edges of that leaf's registers too.
+# the long wire to the pin would slow the clock edges of that leaf's registers too. The pin loads 25 fF,
+# so a BUFx4 there came 30 ps behind the leaf buffers at SS, and a BUFx12 is used.
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -93,7 +94,7 @@ foreach {iterm root} $memory_clock_pins {
     error "cts: no register leaf under [$root getName] for [[$iterm getInst] getName]"
   }
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_memory_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_memory_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_memory_$index]

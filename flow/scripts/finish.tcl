@@ -1,7 +1,5 @@
 set load_from $::env(OUT)/route.odb
 source flow/scripts/load_corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
 set block [ord::get_db_block]
 
 # filler in every gap of every row, which the kit's rules need
@@ -34,6 +32,14 @@ write_verilog $out/final.v
 # timing with extracted parasitics at both corners
 extract_parasitics -ext_model_file $kit/tech/rcx_patterns.rules
 write_spef $out/final.spef
+
+# The constraints follow the parasitics, so that port budgets refer to the right register, and the
+# parasitics are read again for each corner, which also times the constraints' loads.
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/final.spef
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

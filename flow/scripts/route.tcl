@@ -1,13 +1,17 @@
 set load_from $::env(OUT)/cts.odb
 source flow/scripts/load_corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
 set top_layer [lindex [split $routing_layers -] 1]
 set_routing_layers -signal $routing_layers -clock M4-$top_layer
 set_wire_rc -clock -layer M5
 foreach base {XOR2x1 XOR2x2 XOR2xp5 XNOR2x1 XNOR2x2 XNOR2xp5 HAxp5} {
   set_dont_use ${base}_ASAP7_75t_R
 }
+
+# Port budgets refer to the register nearest the mean clock arrival, which only wire parasitics place
+# right, so the constraints follow an estimate.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
 
 # global route, which stops on any overflow
 pin_access

@@ -2,7 +2,9 @@ set load_from $::env(OUT)/final.odb
 source flow/scripts/load.tcl
 
 # One corner a session, so that each view keeps its own clock-to-output. The SDC leaves out the port
-# drivers here, which would otherwise be counted into every arc of the model.
+# drivers here, which would otherwise be counted into every arc of the model. The parasitics come before
+# the constraints, so that port budgets refer to the right register, and again after them for their loads.
+read_spef $out/final.spef
 set ::timing_model 1
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
