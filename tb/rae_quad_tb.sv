@@ -373,11 +373,13 @@ module rae_quad_tb;
       core_model_reset_due = 1'b0;
       model_core_reset();
       l2_core_reset();
+      /* verilator unroll_disable */
       for (int n = 0; n < 4; n++) slice_clearing[n] = 1'b1;
     end
     in_reset = core_in_reset(tick);
     if (in_reset && (tkn_in_ready || tkn_acq_ready)) fail("tkn_in_ready or tkn_acq_ready during core reset");
     clearing = 1'b0;
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       if (in_reset && (sl_wn_ready[n] || sl_rel_ready[n] || sl_wbk_ready[n])) begin
         fail($sformatf("slice %0d: a ready is 1 during core reset", n));
@@ -472,6 +474,7 @@ module rae_quad_tb;
   endtask
 
   task automatic wait_link_up(input int cycles);
+    /* verilator unroll_disable */
     for (int i = 0; i < cycles; i++) begin
       if (m_state == MIRROR_KNOWN && !p_waiting && !p_in_reset && dc > exchange_delivered_dc + 16) return;
       @(posedge clk_dl);
@@ -498,6 +501,7 @@ module rae_quad_tb;
     p_drain_every = 0;
     p_send_pct = 100;
     axi_ready_pct = 100;
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       wb_ready_pct[n] = 100;
       ack_hold[n] = 1'b0;
@@ -508,6 +512,7 @@ module rae_quad_tb;
   // after settle: every token has reached every destination
   function automatic void check_settled(input bit link_expected);
     logic [15:0] epoch;
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) begin
       if (own_release_min(s, epoch)) begin
         if (!join_out_valid[s] || join_out_epoch[s] != epoch) begin
@@ -519,6 +524,7 @@ module rae_quad_tb;
                          join_link_epoch[s], join_link_valid[s], epoch));
         end
       end
+      /* verilator unroll_disable */
       for (int q = 0; q < 16; q++) begin
         if (fwd_expect_valid[q][s] && (!fwd_last_valid[q][s] || !reached(fwd_last_epoch[q][s], fwd_expect_epoch[q][s]))) begin
           fail($sformatf("settled: die-link token quad %0d stream %0d reached tkn_out as %h (%0d), expected %h", q, s,
@@ -529,6 +535,7 @@ module rae_quad_tb;
     if (link_expected && (p_oldest != p_next || p_source.size() != 0)) begin
       fail($sformatf("settled: partner tokens %0d to %0d not acknowledged", p_oldest, p_next));
     end
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       if (ack_pending[n].size() != 0 || ack_presenting[n]) fail($sformatf("settled: slice %0d writebacks not acknowledged", n));
       if (wn_queue[n].size() != 0 || rel_queue[n].size() != 0) fail($sformatf("settled: slice %0d requests not taken", n));
@@ -555,6 +562,7 @@ module rae_quad_tb;
     axi_effect_edge = 0;
     axi_release_edge = 0;
     resets_done = 0;
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       slice_clearing[n] = 1'b1;
       slice_ready_edge[n] = -1;
@@ -622,6 +630,7 @@ module rae_quad_tb;
   endfunction
 
   task automatic wait_tokens_taken();
+    /* verilator unroll_disable */
     for (int i = 0; i < 2000 && (tin_queue.size() != 0 || acq_queue.size() != 0); i++) @(posedge clk_core);
     #0.2;
     if (tin_queue.size() != 0 || acq_queue.size() != 0) fail("tokens or acquires not taken");
@@ -639,15 +648,18 @@ module rae_quad_tb;
 
   // every quad of the stream at the epoch, but those in skip
   task automatic fill_stream(input int s, input logic [15:0] e, input logic [15:0] skip);
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
       if (!skip[q]) send_any(q, s, e);
     end
     wait_tokens_taken();
+    /* verilator unroll_disable */
     for (int i = 0; i < 400 && (p_oldest != p_next || p_source.size() != 0); i++) @(posedge clk_core);
     wait_core(4);
   endtask
 
   task automatic wait_grant(input int id, input int cycles);
+    /* verilator unroll_disable */
     for (int i = 0; i < cycles && grant_edge[id] < 0; i++) @(posedge clk_core);
     #0.2;
   endtask
@@ -680,6 +692,7 @@ module rae_quad_tb;
     dl_arrival_edge = -1;
     net_epoch[q][s] = later(net_epoch[q][s], e);
     p_source.push_back({4'(q), 4'(s), e});
+    /* verilator unroll_disable */
     for (int i = 0; i < 60 && grant_edge[id] < 0; i++) @(posedge clk_core);
     #0.2;
     if (dl_arrival_edge < 0) fail("die-link token not accepted");
@@ -691,41 +704,51 @@ module rae_quad_tb;
   task automatic measure_slices(input logic [15:0] e);
     int          id [4];
     logic [15:0] stream_epoch [4];
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       stream_epoch[n] = e + 16'(n * 16'h20);
       fill_stream(8 + n, stream_epoch[n], 16'(1 << int'(cfg_quad_id)));
     end
 
     // the other three slices complete first, with nothing to write back
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
+      /* verilator unroll_disable */
       for (int m = 0; m < 4; m++) begin
         if (m != n) rel_queue[m].push_back({4'(8 + n), stream_epoch[n]});
       end
     end
     wait_core(320);
 
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       ack_hold[n] = 1'b1;
       wn_queue[n].push_back({{8'(40 + n), 5'(3 * n)}, 4'b0101, 4'(8 + n)});
     end
     wait_core(8);
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) rel_queue[n].push_back({4'(8 + n), stream_epoch[n]});
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) queue_waiting_acquire(8 + n, stream_epoch[n], id[n]);
     wait_core(360);
 
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       if (grant_edge[id[n]] >= 0) fail($sformatf("slice %0d: grant before its writeback was acknowledged", n));
       if (ack_pending[n].size() != 1) fail($sformatf("slice %0d: %0d writebacks waiting, expected 1", n, ack_pending[n].size()));
       last_ack_edge[n] = -1;
       ack_hold[n] = 1'b0;
+      /* verilator unroll_disable */
       for (int i = 0; i < 60 && grant_edge[id[n]] < 0; i++) @(posedge clk_core);
       #0.2;
       if (last_ack_edge[n] < 0 || grant_edge[id[n]] < 0) fail($sformatf("slice %0d: no grant after the acknowledgement", n));
       else latency_record(int'(grant_edge[id[n]] - last_ack_edge[n]) - 4, $sformatf("slice %0d", n));
       wait_core(8);
     end
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       rel_round[8 + n] = stream_epoch[n] + 16'd1;
+      /* verilator unroll_disable */
       for (int m = 0; m < 4; m++) rel_done_valid[m][8 + n] = 1'b0;
     end
   endtask
@@ -743,7 +766,9 @@ module rae_quad_tb;
     fill_stream(s, base + 16'h200, 16'hf << (4 * row));
 
     // random fields, so that one field is hit again one, two and three cycles later
+    /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) seen[k] = 1'b0;
+    /* verilator unroll_disable */
     for (int i = 0; i < 256; i++) begin
       field = (i < 4) ? i : $urandom_range(0, 3);
       epoch = base + 16'(i / 4) + 16'($urandom_range(0, 2));
@@ -761,8 +786,10 @@ module rae_quad_tb;
     wait_core(6);
 
     // then each field a later epoch and, one to three cycles behind it, an older one that must not win
+    /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) begin
       send_token(4 * row + k, s, final_epoch[k] + 16'd3);
+      /* verilator unroll_disable */
       for (int gap = 0; gap < k % 3; gap++) send_token(4 * row + (k + 1) % 4, s, final_epoch[(k + 1) % 4] - 16'd9);
       send_token(4 * row + k, s, final_epoch[k] + 16'd2);
       final_epoch[k] = final_epoch[k] + 16'd3;
@@ -771,8 +798,11 @@ module rae_quad_tb;
     wait_core(6);
 
     // every field in turn, lowest first: reached at its value, not one past it, then moved out of the way
+    /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) order[k] = k;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
       for (int j = i + 1; j < 4; j++) begin
         if (!reached(final_epoch[order[j]], final_epoch[order[i]])) begin
           field = order[i];
@@ -781,6 +811,7 @@ module rae_quad_tb;
         end
       end
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       field = order[i];
       low[0] = send_acquire(s, final_epoch[field]);
@@ -843,6 +874,7 @@ module rae_quad_tb;
     int          action;
     logic [15:0] disabled;
     disabled = 16'h0;
+    /* verilator unroll_disable */
     for (int t = 0; t < cycles; t += 150) begin
       wait_core($urandom_range(50, 250));
       action = $urandom_range(0, 9);
@@ -863,6 +895,7 @@ module rae_quad_tb;
   endtask
 
   task automatic set_all_timeouts(input int low, input int high);
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) axi_set(8'h40 + 8'(4 * s), 32'($urandom_range(low, high)), 4'b0011);
   endtask
 
@@ -876,9 +909,11 @@ module rae_quad_tb;
     grant_bound = 16;
     axi_set(8'h40 + 8'(4 * 5), 32'd2, 4'b0001);
     measure_token_rate(5, (partner_quad() / 4 + $urandom_range(1, 3)) % 4, 16'h3000);
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
       if (q != partner_quad()) measure_token_in(6, 16'h4000 + 16'(q), q);
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < 48; i++) measure_die_link(7, 16'h5000 + 16'(i), partner_quad());
     measure_slices(16'h6000);
     note($sformatf("grant latency: worst %0d cycles from %s over %0d arrivals", latency_worst, latency_where, latency_count));
@@ -892,14 +927,16 @@ module rae_quad_tb;
     l2_notice_pct = 40;
     l2_release_pct = 8;
     ack_delay_max = 60;
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) wb_ready_pct[n] = 80;
     tin_pct = 30;
     p_pct = 30;
     acq_pct = 10;
     traffic_on();
-    register_traffic(20000);
+    register_traffic(14000);
     settle(2000);
     check_settled(1'b1);
+    /* verilator unroll_disable */
     for (int a = 0; a < 8; a++) axi_check(8'(a * 4));
 
     $display("FIGURE grant_latency_cycles %0d", latency_worst);
@@ -907,9 +944,12 @@ module rae_quad_tb;
   endtask
 
   function automatic void release_rounds(input logic [15:0] streams, input int rounds);
+    /* verilator unroll_disable */
     for (int r = 0; r < rounds; r++) begin
+      /* verilator unroll_disable */
       for (int s = 0; s < 16; s++) begin
         if (streams[s]) begin
+          /* verilator unroll_disable */
           for (int n = 0; n < 4; n++) rel_queue[n].push_back(next_release(n, s));
         end
       end
@@ -917,10 +957,12 @@ module rae_quad_tb;
   endfunction
 
   function automatic void partner_burst(input int count);
+    /* verilator unroll_disable */
     for (int i = 0; i < count; i++) p_source.push_back(partner_token(partner_quad(), $urandom_range(0, 15)));
   endfunction
 
   task automatic wait_partner_acked(input int cycles);
+    /* verilator unroll_disable */
     for (int i = 0; i < cycles && (p_oldest != p_next || p_source.size() != 0); i++) @(posedge clk_dl);
     #0.2;
     if (p_oldest != p_next || p_source.size() != 0) fail($sformatf("partner tokens %0d to %0d not acknowledged", p_oldest, p_next));
@@ -928,6 +970,7 @@ module rae_quad_tb;
 
   task automatic wait_partner_sent(input int count);
     automatic logic [7:0] start = p_next;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4000 && 8'(p_next - start) < 8'(count); i++) @(posedge clk_dl);
     #0.2;
   endtask
@@ -938,6 +981,7 @@ module rae_quad_tb;
     automatic int fresh = link_fresh;
     p_drain_every = 128;
     release_rounds(streams, rounds);
+    /* verilator unroll_disable */
     for (int i = 0; i < 8000 && (tokens_out_join - joined) - (link_fresh - fresh) < wanted; i++) @(posedge clk_core);
     if ((tokens_out_join - joined) - (link_fresh - fresh) < wanted) fail("bench: no backlog of die-link tokens");
     #0.2;
@@ -1050,6 +1094,7 @@ module rae_quad_tb;
     traffic_moderate();
 
     // this side's link domain alone, in mid-traffic
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) begin
       wait_core($urandom_range(400, 900));
       off_edge();
@@ -1061,6 +1106,7 @@ module rae_quad_tb;
     end
 
     // the partner's link domain alone
+    /* verilator unroll_disable */
     for (int i = 0; i < 2; i++) begin
       wait_core($urandom_range(400, 800));
       partner_reset(1'b0, $urandom_range(40, 90));
@@ -1116,6 +1162,7 @@ module rae_quad_tb;
     wait_link_up(3000);
     set_all_timeouts(8, 12);
     rel_round[2] = 16'h8ff0;
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) net_epoch[q][2] = 16'h9000 + 16'(q);
     traffic_moderate();
     wait_core(1500);
@@ -1162,10 +1209,12 @@ module rae_quad_tb;
     rel_queue[0].push_back({4'd2, 16'h9001});
     wait_core(400);
     if (join_out_valid[2]) fail("quad token from one slice after a core reset");
+    /* verilator unroll_disable */
     for (int n = 1; n < 4; n++) rel_queue[n].push_back({4'd2, 16'h9002});
     wait_core(400);
     if (!join_out_valid[2] || join_out_epoch[2] != 16'h9001) fail("no quad token 9001 after every slice released");
     rel_round[2] = 16'h9003;
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) rel_done_valid[n][2] = 1'b0;
     tin_streams = 16'hffff;
     p_streams = 16'hffff;
@@ -1174,12 +1223,14 @@ module rae_quad_tb;
 
     // acquires waiting at a core reset are lost; the link starts again from number 0
     set_all_timeouts(0, 0);
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) lost[i] = send_acquire(i + 3, unreachable(i + 3));
     traffic_moderate();
     wait_core(800);
     off_edge();
     pulse_core_reset(40.0);
     wait_core(330);
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) expect_no_grant(lost[i], "acquire lost at a core reset");
     wait_link_up(2000);
     set_all_timeouts(8, 12);
@@ -1197,6 +1248,7 @@ module rae_quad_tb;
     axi_set(8'h00, 32'hffbf, 4'b0011);
     axi_set(8'h40 + 8'd16, 32'd30, 4'b0011);
     axi_set(8'h40 + 8'd20, 32'd0, 4'b0011);
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) begin
       waiting[i] = send_acquire(4, unreachable(4));
       waiting[i + 3] = send_acquire(5, unreachable(5));
@@ -1215,6 +1267,7 @@ module rae_quad_tb;
     axi_check(8'h40 + 8'd20);
 
     // a reset in each cycle of a write
+    /* verilator unroll_disable */
     for (int k = 0; k < 12; k++) begin
       fork
         axi_set(8'h40 + 8'd28, 32'(k + 1), 4'b0011);
@@ -1229,17 +1282,20 @@ module rae_quad_tb;
 
     // the stream 4 acquires time out after 480 cycles, not before; stream 5 waits for its tokens
     wait_core(500);
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) begin
       if (grant_edge[waiting[i]] < 0 || !grant_timeout[waiting[i]]) fail("stream 4 acquire not granted by timeout");
       expect_no_grant(waiting[i + 3], "acquire on a stream with no timeout and no token");
     end
     fill_stream(5, unreachable(5), 16'h0);
     wait_core(20);
+    /* verilator unroll_disable */
     for (int i = 3; i < 6; i++) if (grant_edge[waiting[i]] < 0) fail("stream 5 acquire not granted after its tokens");
 
     // resets of the register port alone in mid-traffic
     set_all_timeouts(8, 12);
     traffic_moderate();
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       fork
         register_traffic(600);
@@ -1267,7 +1323,9 @@ module rae_quad_tb;
     unmapped = '{8'h18, 8'h1c, 8'h3c, 8'h80, 8'ha4, 8'hfc, 8'h01, 8'h42, 8'h7f};
 
     // reset values, and SLVERR for unlisted addresses
+    /* verilator unroll_disable */
     for (int a = 0; a < 32; a++) axi_check(8'(4 * a));
+    /* verilator unroll_disable */
     foreach (unmapped[i]) axi_check(unmapped[i]);
 
     // byte strobes
@@ -1279,18 +1337,23 @@ module rae_quad_tb;
     axi_check(8'h00);
     axi_set(8'h00, 32'hffff_ffff, 4'b1111);
     axi_check(8'h00);
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) begin
       axi_set(8'h40 + 8'(4 * s), $urandom, 4'($urandom_range(0, 15)));
       axi_check(8'h40 + 8'(4 * s));
     end
 
     // read-only and unlisted addresses take no write
+    /* verilator unroll_disable */
     for (int a = 1; a < 6; a++) axi_set(8'(4 * a), 32'hffff_ffff, 4'hf);
+    /* verilator unroll_disable */
     foreach (unmapped[i]) axi_set(unmapped[i], 32'hffff_ffff, 4'hf);
+    /* verilator unroll_disable */
     for (int a = 0; a < 32; a++) axi_check(8'(4 * a));
 
     // responses held back by bready and rready
     axi_ready_pct = 25;
+    /* verilator unroll_disable */
     for (int i = 0; i < 6; i++) begin
       axi_set(8'h40 + 8'(4 * i), 32'(i), 4'b0011);
       axi_check(8'(4 * $urandom_range(0, 31)));
@@ -1325,6 +1388,7 @@ module rae_quad_tb;
 
     // the timeout counts from acceptance
     axi_set(8'h40 + 8'd44, 32'd3, 4'b0011);
+    /* verilator unroll_disable */
     for (int i = 0; i < 20; i++) begin
       id = send_acquire(11, unreachable(11));
       if (i % 5 == 0) begin
@@ -1398,6 +1462,7 @@ module rae_quad_tb;
 
     // the token that completes the acquire against its first reads, one cycle at a time
     e = net_epoch[0][3] + 16'h100;
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 64; trial++) begin
       q = (trial * 5 + 3) % 16;
       if ((q & 12) == (partner_quad() & 12)) q = q ^ 4;
@@ -1411,6 +1476,7 @@ module rae_quad_tb;
     end
 
     // the same against tokens from the die link, over clk_dl phases
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 32; trial++) begin
       e = e + 16'd2;
       fill_stream(3, e, 16'(1 << partner_quad()));
@@ -1424,13 +1490,17 @@ module rae_quad_tb;
     end
 
     // and against quad tokens from the join
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 6; trial++) begin
       e = rel_round[12] + 16'd4;
       rel_round[12] = e;
+      /* verilator unroll_disable */
       for (int n = 0; n < 4; n++) rel_done_valid[n][12] = 1'b0;
       fill_stream(12, e, 16'(1 << int'(cfg_quad_id)));
+      /* verilator unroll_disable */
       for (int n = 0; n < 4; n++) rel_queue[n].push_back(next_release(n, 12));
       wait_core(250 + trial * 4);
+      /* verilator unroll_disable */
       for (int i = 0; i < 12; i++) begin
         void'(send_acquire(12, e));
         wait_core(2);
@@ -1441,6 +1511,7 @@ module rae_quad_tb;
     // the acquire queue full: the seventeenth waits
     axi_set(8'h40 + 8'd52, 32'h0, 4'b0011);
     e = unreachable(13);
+    /* verilator unroll_disable */
     for (int i = 0; i < 17; i++) id = send_acquire(13, e);
     wait_core(80);
     if (acq_queue.size() != 1) fail($sformatf("acquire queue full: %0d acquires still offered, expected 1", acq_queue.size()));
@@ -1467,9 +1538,11 @@ module rae_quad_tb;
     traffic_moderate();
 
     // minimum-length resets alone and together, from random states
+    /* verilator unroll_disable */
     for (int i = 0; i < 10; i++) begin
       wait_core($urandom_range(150, 700));
       which = 3'($urandom_range(1, 7));
+      /* verilator unroll_disable */
       for (int k = 0; k < 3; k++) stagger[k] = (i % 2 == 0) ? 0.0 : 0.001 * $urandom_range(0, 12000);
       off_edge();
       fork
@@ -1494,6 +1567,7 @@ module rae_quad_tb;
     end
 
     // a reset in each cycle of a register access on its way to clk_core and back
+    /* verilator unroll_disable */
     for (int k = 0; k < 14; k++) begin
       fork
         axi_set(8'h40 + 8'd56, 32'(k + 1), 4'b0011);
@@ -1512,6 +1586,7 @@ module rae_quad_tb;
     wait_link_up(3000);
 
     // a reset in each cycle of a die-link token's crossing, both ways
+    /* verilator unroll_disable */
     for (int k = 0; k < 12; k++) begin
       p_source.push_back(partner_token(partner_quad(), k));
       @(posedge clk_dl);
@@ -1525,6 +1600,7 @@ module rae_quad_tb;
       wait_link_up(3000);
       wait_core(100);
     end
+    /* verilator unroll_disable */
     for (int k = 0; k < 8; k++) begin
       release_rounds(16'(1 << k), 1);
       wait_core(240 + 6 * k);

@@ -31,6 +31,12 @@
     axi_last_bvalid_cc = -1;
     axi_writes = 0;
     axi_reads = 0;
+    axi_write_queue.delete();
+    axi_read_queue.delete();
+    axi_write_tickets = 0;
+    axi_writes_done = 0;
+    axi_read_tickets = 0;
+    axi_reads_done = 0;
     chk_crc_exact = 1'b0;
     chk_replays_exact = 1'b0;
     chk_timeouts_exact = 1'b0;
@@ -112,6 +118,7 @@
   function automatic void reg_resolve_done();
     bit open;
     open = reg_enable_open;
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) open |= reg_timeout_open[s];
     if (!open) reg_hit_by_reset = 1'b0;
   endfunction
@@ -128,7 +135,6 @@
     aborted = 1'b0;
     resp = 2'b11;
     axi_writes++;
-    @(posedge clk_axi);
     #0.1;
     axi_awaddr = addr;
     axi_wdata = data;
@@ -179,7 +185,6 @@
     resp = 2'b11;
     data = 32'h0;
     axi_reads++;
-    @(posedge clk_axi);
     #0.1;
     axi_araddr = addr;
     axi_arvalid = 1'b1;
@@ -271,24 +276,72 @@
     reg_resolve_done();
   endfunction
 
-  task automatic axi_check(input logic [7:0] addr);
+  // one thread for each direction, so that a read and a write can wait together; callers queue their
+  // accesses, which keeps the master's code in one place
+  typedef struct packed {
+    logic [7:0]  addr;
     logic [31:0] data;
-    logic [1:0]  resp;
-    bit          aborted;
-    axi_read(addr, data, resp, aborted);
-    if (trace_tokens) note($sformatf("axi read %h: %h %0d%s", addr, data, resp, aborted ? " aborted" : ""));
-    if (!aborted) check_read(addr, data, resp);
+    logic [3:0]  strb;
+  } axi_request_t;
+
+  axi_request_t axi_write_queue [$];
+  axi_request_t axi_read_queue [$];
+  int           axi_write_tickets;
+  int           axi_writes_done;
+  int           axi_read_tickets;
+  int           axi_reads_done;
+
+  task automatic axi_check(input logic [7:0] addr);
+    automatic int ticket = ++axi_read_tickets;
+    axi_read_queue.push_back({addr, 32'h0, 4'h0});
+    wait (axi_reads_done >= ticket);
   endtask
 
   task automatic axi_set(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb);
-    logic [1:0] resp;
-    bit         aborted;
-    axi_write(addr, data, strb, resp, aborted);
-    if (trace_tokens) note($sformatf("axi write %h %h/%b: %0d%s", addr, data, strb, resp, aborted ? " aborted" : ""));
-    if (aborted) return;
-    if (reg_mapped(addr) && resp != RESP_OKAY) fail($sformatf("write of %h answers %0d", addr, resp));
-    if (!reg_mapped(addr) && resp != RESP_SLVERR) fail($sformatf("write of unmapped %h answers %0d, not SLVERR", addr, resp));
+    automatic int ticket = ++axi_write_tickets;
+    axi_write_queue.push_back({addr, data, strb});
+    wait (axi_writes_done >= ticket);
   endtask
+
+  initial begin : read_master
+    axi_request_t request;
+    logic [31:0]  data;
+    logic [1:0]   resp;
+    bit           aborted;
+    forever begin
+      @(posedge clk_axi);
+      if (axi_read_queue.size() != 0) begin
+        request = axi_read_queue.pop_front();
+        axi_read(request.addr, data, resp, aborted);
+        if (trace_tokens) note($sformatf("axi read %h: %h %0d%s", request.addr, data, resp, aborted ? " aborted" : ""));
+        if (!aborted) check_read(request.addr, data, resp);
+        axi_reads_done++;
+      end
+    end
+  end
+
+  initial begin : write_master
+    axi_request_t request;
+    logic [1:0]   resp;
+    bit           aborted;
+    forever begin
+      @(posedge clk_axi);
+      if (axi_write_queue.size() != 0) begin
+        request = axi_write_queue.pop_front();
+        axi_write(request.addr, request.data, request.strb, resp, aborted);
+        if (trace_tokens) begin
+          note($sformatf("axi write %h %h/%b: %0d%s", request.addr, request.data, request.strb, resp, aborted ? " aborted" : ""));
+        end
+        if (!aborted && reg_mapped(request.addr) && resp != RESP_OKAY) begin
+          fail($sformatf("write of %h answers %0d", request.addr, resp));
+        end
+        if (!aborted && !reg_mapped(request.addr) && resp != RESP_SLVERR) begin
+          fail($sformatf("write of unmapped %h answers %0d, not SLVERR", request.addr, resp));
+        end
+        axi_writes_done++;
+      end
+    end
+  end
 
   // responses: only for a transaction in progress, and held while not taken
   always @(posedge clk_axi) begin

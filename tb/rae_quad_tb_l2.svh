@@ -53,6 +53,7 @@
   bit           rel_done_valid [4][16];
 
   function automatic void l2_init();
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       wn_queue[n].delete();
       rel_queue[n].delete();
@@ -62,12 +63,15 @@
       l2_writebacks[n] = 0;
       l2_releases[n] = 0;
       l2_notices[n] = 0;
+      /* verilator unroll_disable */
       for (int s = 0; s < 16; s++) begin
         rel_done_valid[n][s] = 1'b0;
         rel_done[n][s] = 16'h0;
       end
     end
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) rel_round[s] = 16'(s * 16'h0111);
+    rel_round[15] = 16'hfff0;
     ack_delay_min = 1;
     ack_delay_max = 40;
     l2_auto = 1'b0;
@@ -80,6 +84,7 @@
 
   // at the assertion of a core reset the L2 cancels every acknowledgement it still owes
   function automatic void l2_drop_acks();
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       ack_pending[n].delete();
       ack_presenting[n] = 1'b0;
@@ -88,8 +93,10 @@
   endfunction
 
   function automatic void l2_core_reset();
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       wb_next_id[n] = 0;
+      /* verilator unroll_disable */
       for (int id = 0; id < 128; id++) wb_out[n][id].live = 1'b0;
       wb_was_stalled[n] = 1'b0;
     end
@@ -105,6 +112,7 @@
     rel_done[n][s] = rel_round[s];
     rel_done_valid[n][s] = 1'b1;
     all_done = 1'b1;
+    /* verilator unroll_disable */
     for (int m = 0; m < 4; m++) begin
       if (!rel_done_valid[m][s] || rel_done[m][s] != rel_round[s]) all_done = 1'b0;
     end
@@ -139,6 +147,7 @@
     if (sl_wn_valid[n] && sl_wn_ready[n]) begin
       l2_notices[n]++;
       s = int'(sl_wn_stream[n]);
+      /* verilator unroll_disable */
       for (int k = 0; k < 4; k++) begin
         if (sl_wn_sectors[n][k]) begin
           key = {int'(sl_wn_line[n]), 2'(k)};
@@ -182,6 +191,7 @@
       if (sl_wb_sectors[n] == 4'h0) begin
         fail($sformatf("slice %0d: writeback of line %h with no sector", n, sl_wb_line[n]));
       end
+      /* verilator unroll_disable */
       for (int k = 0; k < 4; k++) begin
         if (sl_wb_sectors[n][k]) begin
           key = {int'(sl_wb_line[n]), 2'(k)};
@@ -208,6 +218,7 @@
       last_ack_edge[n] = tick;
       if (wb_out[n][id].live) begin
         s = int'(wb_out[n][id].stream);
+        /* verilator unroll_disable */
         for (int k = 0; k < 4; k++) begin
           if (wb_out[n][id].sectors[k]) begin
             key = {int'(wb_out[n][id].line), 2'(k)};
@@ -241,6 +252,7 @@
       // choose the acknowledgement to present
       if (!ack_presenting[n] && !ack_hold[n]) begin
         pick = -1;
+        /* verilator unroll_disable */
         foreach (ack_pending[n][i]) begin
           if (ack_pending[n][i].due <= tick && (pick < 0 || $urandom_range(0, 2) == 0)) pick = i;
         end

@@ -32,6 +32,7 @@
     reg_enable = 16'hffff;
     reg_enable_prev = 16'hffff;
     reg_enable_changed = -100;
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) begin
       reg_timeout[s] = 16'h0;
       reg_timeout_prev[s] = 16'h0;
@@ -119,6 +120,7 @@
   function automatic bit own_release_min(input int s, output logic [15:0] e);
     logic [15:0] latest;
     e = 16'h0;
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       if (rel_log[n][s].size() == 0) return 1'b0;
       latest = rel_log[n][s][$].epoch;
@@ -131,6 +133,7 @@
     bit          valid;
     logic [15:0] value;
     logic [15:0] join_max;
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
       valid = vec_possible_valid[s][q];
       value = vec_possible_epoch[s][q];
@@ -144,6 +147,7 @@
   endfunction
 
   function automatic bit acquire_certain(input int s, input logic [15:0] e);
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
       if (!vec_certain_valid[s][q] || !reached(vec_certain_epoch[s][q], e)) return 1'b0;
     end
@@ -220,6 +224,7 @@
     grant_timeout[id] = timeout;
     grant_total++;
     acq_table[id].live = 1'b0;
+    /* verilator unroll_disable */
     foreach (acq_ids[i]) begin
       if (acq_ids[i] == id) begin
         acq_ids.delete(i);
@@ -233,6 +238,7 @@
     longint due;
     longint limit;
     int     id;
+    /* verilator unroll_disable */
     foreach (acq_ids[i]) begin
       id = acq_ids[i];
       if (acq_table[id].met_since < 0 && acquire_certain(acq_table[id].stream, acq_table[id].epoch)) begin
@@ -260,6 +266,7 @@
         fail($sformatf("acquire id %0d (stream %0d epoch %h, accepted at %0d, reached at %0d) not granted by %0d", id,
                        acq_table[id].stream, acq_table[id].epoch, acq_table[id].accepted, acq_table[id].met_since, due));
         if (trace_tokens) begin
+          /* verilator unroll_disable */
           for (int q = 0; q < 16; q++) begin
             note($sformatf("  quad %0d: certain %0d %h possible %0d %h", q, vec_certain_valid[acq_table[id].stream][q],
                            vec_certain_epoch[acq_table[id].stream][q], vec_possible_valid[acq_table[id].stream][q],
@@ -275,8 +282,10 @@
     release_record found;
     bit            exact;
     exact = 1'b0;
+    /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       found = null;
+      /* verilator unroll_disable */
       foreach (rel_log[n][s][i]) begin
         if (found == null && reached(rel_log[n][s][i].epoch, e)) found = rel_log[n][s][i];
       end
@@ -290,6 +299,7 @@
                        tick - found.accepted, n));
       end
       if (!found.checked) begin
+        /* verilator unroll_disable */
         foreach (found.snapshot[key]) begin
           if (!l2_acked[n][s].exists(key) || l2_acked[n][s][key] <= found.snapshot[key]) begin
             fail($sformatf("%s: quad token stream %0d epoch %h before slice %0d line %h sector %0d was written back", where, s, e,
@@ -343,14 +353,17 @@
 
   // core reset as it takes effect
   function automatic void model_core_reset();
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) begin
       join_out_valid[s] = 1'b0;
+      /* verilator unroll_disable */
       for (int q = 0; q < 16; q++) begin
         vec_possible_valid[s][q] = 1'b0;
         vec_certain_valid[s][q] = 1'b0;
         fwd_possible[q][s].delete();
         fwd_last_valid[q][s] = 1'b0;
       end
+      /* verilator unroll_disable */
       for (int n = 0; n < 4; n++) begin
         rel_log[n][s].delete();
         l2_uncovered[n][s].delete();
@@ -359,12 +372,14 @@
         l2_wb_count[n][s].delete();
       end
     end
+    /* verilator unroll_disable */
     foreach (acq_ids[i]) begin
       acq_table[acq_ids[i]].live = 1'b0;
       acq_lost_until[acq_ids[i]] = cc + 4000;
     end
     acq_ids.delete();
     if (reg_enable_open) reg_hit_by_reset = 1'b1;
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) begin
       if (reg_timeout_open[s]) reg_hit_by_reset = 1'b1;
     end
@@ -372,6 +387,7 @@
   endfunction
 
   function automatic void model_init();
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) begin
       reg_timeout_open[s] = 1'b0;
       reg_timeout_alt[s] = 16'h0;
@@ -379,6 +395,7 @@
     reg_enable_open = 1'b0;
     reg_enable_alt = 16'hffff;
     reg_hit_by_reset = 1'b0;
+    /* verilator unroll_disable */
     for (int id = 0; id < 256; id++) begin
       acq_table[id].live = 1'b0;
       acq_lost_until[id] = 0;

@@ -14,6 +14,7 @@
     logic [15:0] crc;
     logic        feedback;
     crc = 16'hffff;
+    /* verilator unroll_disable */
     for (int i = 47; i >= 0; i--) begin
       feedback = crc[15] ^ body[i];
       crc = {crc[14:0], 1'b0};
@@ -168,6 +169,7 @@
     inj_rx_permille = 0;
     inj_rx_drop_permille = 0;
     inj_tx_permille = 0;
+    /* verilator unroll_disable */
     for (int k = 0; k < 8; k++) begin
       inj_rx_kind_count[k] = 0;
       inj_tx_kind_count[k] = 0;
@@ -206,11 +208,14 @@
     win_base = 8'h0;
     dut_tokens_sent = 0;
     dut_token_dc.delete();
+    /* verilator unroll_disable */
     for (int i = 0; i < 256; i++) begin
       nak_delivered_dc[i] = -1000;
       dut_first_send[i] = 0;
     end
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
+      /* verilator unroll_disable */
       for (int s = 0; s < 16; s++) fwd_expect_valid[q][s] = 1'b0;
     end
     fwd_ignore_until = 0;
@@ -245,10 +250,12 @@
 
   // the numbering of this side's tokens starts again at a core reset
   function automatic void dut_session_reset();
+    /* verilator unroll_disable */
     for (int i = 0; i < 256; i++) link_seen_valid[i] = 1'b0;
     link_high_valid = 1'b0;
     dut_session_new = 1'b1;
     dut_last_seq_valid = 1'b0;
+    /* verilator unroll_disable */
     for (int s = 0; s < 16; s++) join_link_valid[s] = 1'b0;
     dut_sent_high_valid = 1'b0;
   endfunction

@@ -67,9 +67,13 @@
     acq_accepted = 0;
     out_last_edge = -1;
     acq_next_id = 0;
+    /* verilator unroll_disable */
     for (int id = 0; id < 256; id++) acq_id_queued[id] = 1'b0;
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
+      /* verilator unroll_disable */
       for (int s = 0; s < 16; s++) net_epoch[q][s] = 16'(s * 16'h0111 + q);
+      net_epoch[q][15] = 16'hfff0 + 16'(q);
     end
     tin_auto = 1'b0;
     tin_pct = 20;
@@ -87,6 +91,7 @@
 
   function automatic int new_acquire_id();
     int id;
+    /* verilator unroll_disable */
     for (int tries = 0; tries < 256; tries++) begin
       id = acq_next_id;
       acq_next_id = (acq_next_id + 1) % 256;
@@ -128,6 +133,7 @@
     bit          first;
     first = 1'b1;
     low = 16'h0;
+    /* verilator unroll_disable */
     for (int q = 0; q < 16; q++) begin
       if (vec_certain_valid[s][q]) begin
         if (first || !reached(vec_certain_epoch[s][q], low)) low = vec_certain_epoch[s][q];
