@@ -1,7 +1,7 @@
 PYTHON_EXE ?= python3
-ROUTE_THREADS ?= $(NUM_THREADS)
+ROUTE_THREADS ?= 6
 SIGNOFF_THREADS ?= 8
-BACK_STAGES := cts route finish gds
+BACK_STAGES := cts route eco finish gds
 
 back_scripts := flow/scripts/load_corners.tcl /opt/signoff/sdc.tcl
 blocks_rae_slice :=
@@ -27,7 +27,14 @@ $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb $(back_scripts) flow/scri
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,$(BUILD)/$(1)/route.log,ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/route.odb $(back_scripts) flow/scripts/finish.tcl \
+$(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.odb $(back_scripts) flow/scripts/eco.tcl \
+  flow/levels/$(1).tcl constraints/$(1).sdc
+	$$(write_stamp)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$(call run_openroad,$(1),eco,$(BUILD)/$(1)/eco.log)
+
+$(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/eco.odb $(back_scripts) flow/scripts/finish.tcl \
   flow/levels/$(1).tcl constraints/$(1).sdc
 	$$(write_stamp)
 
@@ -51,6 +58,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 finish-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 .PHONY: $(addsuffix -$(1),$(BACK_STAGES))

@@ -28,9 +28,9 @@ signoff_only() {
   signoff run "signoff/$level.toml" --only "$checks" -j "$jobs" --out "build/signoff/$out"
 }
 
-# function: specification's limits, the design, benches and mutants at both levels
-step "slice lock, design, bench, mutants" signoff_only rae_slice lock,design,bench,mutants ci_rae_slice
-step "quad lock, design, bench, mutants" signoff_only rae_quad lock,design,bench,mutants ci_rae_quad
+# function: specification's limits, the design, benches, mutants and coverage at both levels
+step "slice lock, design, bench, mutants, coverage" signoff_only rae_slice lock,design,bench,mutants,coverage ci_rae_slice
+step "quad lock, design, bench, mutants, coverage" signoff_only rae_quad lock,design,bench,mutants,coverage ci_rae_quad
 
 # the slice's flow through global placement, held to its constraints, supplies and floorplan
 step "slice flow through global placement" make flow-ci

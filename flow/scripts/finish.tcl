@@ -1,4 +1,4 @@
-set load_from $::env(OUT)/route.odb
+set load_from $::env(OUT)/eco.odb
 source flow/scripts/load_corners.tcl
 set block [ord::get_db_block]
 

@@ -13,8 +13,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 
-# global route, which stops on any overflow
-pin_access
+# Global route, which stops on any overflow. The detailed router's pin access is left to detailed routing:
+# computed here, every repair move that the resizer undoes updates it, which crashed at the top.
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
