@@ -5,12 +5,13 @@ NUM_THREADS ?= 4
 SIGNOFF_JOBS ?= 4
 LEVELS := rae_slice rae_quad
 
-.PHONY: all model bench bench-slice bench-quad early ci signoff help
+.PHONY: all model reference bench bench-slice bench-quad early ci signoff help
 
 all: signoff
 
 help:
 	@echo "make model          Murphi models of the protocol and pipelines (rumur)"
+	@echo "make reference      bench runs checked against the Python reference model"
 	@echo "make bench          signoff lock, design and bench checks at both levels"
 	@echo "make ci             what .ci/run runs"
 	@echo "make signoff        every level from a clean checkout to GDS, then sign-off"
@@ -18,6 +19,10 @@ help:
 # protocol and pipeline models
 model:
 	bash model/run_models.sh
+
+# every bench run replayed through the Python reference model
+reference:
+	python3 model/reference/run_reference.py --work $(BUILD)/reference --threads $(NUM_THREADS)
 
 # function
 bench: bench-slice bench-quad

@@ -276,6 +276,7 @@ module rae_quad_tb;
   `include "rae_quad_tb_tokens.svh"
   `include "rae_quad_tb_partner.svh"
   `include "rae_quad_tb_axi.svh"
+  `include "rae_quad_tb_trace.svh"
 
   // resets as the checks see them
   bit          core_checks_on;

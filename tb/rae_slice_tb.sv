@@ -812,6 +812,48 @@ module rae_slice_tb;
     end
   end
 
+  // port trace for the reference model
+  bit     trace;
+  longint trace_cycle;
+  logic   trace_rst_n;
+  int     trace_tok_wait;
+
+  initial begin
+    trace = $test$plusargs("trace");
+    trace_cycle = 0;
+    trace_rst_n = 1'bx;
+    trace_tok_wait = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (trace) begin
+      trace_cycle++;
+      if (rst_n !== trace_rst_n || trace_cycle == 1) begin
+        $display("TRACE %0.3f core %0d reset n=%0d", $realtime, trace_cycle, rst_n);
+      end
+      trace_rst_n = rst_n;
+      if (wn_valid && wn_ready) begin
+        $display("TRACE %0.3f core %0d wn line=%0d sectors=%0d stream=%0d", $realtime, trace_cycle,
+                 wn_line, wn_sectors, wn_stream);
+      end
+      if (rel_valid && rel_ready) begin
+        $display("TRACE %0.3f core %0d rel stream=%0d epoch=%0d", $realtime, trace_cycle, rel_stream, rel_epoch);
+      end
+      if (wb_valid && wb_ready) begin
+        $display("TRACE %0.3f core %0d wb line=%0d sectors=%0d stream=%0d id=%0d", $realtime, trace_cycle,
+                 wb_line, wb_sectors, wb_stream, wb_id);
+      end
+      if (wbk_valid && wbk_ready) begin
+        $display("TRACE %0.3f core %0d wbk id=%0d", $realtime, trace_cycle, wbk_id);
+      end
+      if (tok_valid && tok_ready) begin
+        $display("TRACE %0.3f core %0d tok stream=%0d epoch=%0d wait=%0d", $realtime, trace_cycle,
+                 tok_stream, tok_epoch, trace_tok_wait);
+      end
+      trace_tok_wait = (tok_valid && !tok_ready) ? trace_tok_wait + 1 : 0;
+    end
+  end
+
   // script helpers
 
   task automatic wait_cycles(int n);
