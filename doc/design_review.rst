@@ -119,3 +119,8 @@ The last column names the test or run that covers each case. Slice and quad test
      - serious
      - A die-link token is passed on to ``tkn_out`` only when it changed its vector entry.
      - ``model/release_acquire.m`` (forward-all case fails), quad ``test=dl_reset``
+   * - T1
+     - Reference model check of the quad workload trace. Acquire 74 (stream 14, epoch 3824) was complete when it was accepted into entry 15, but the read sequencer always started the lowest pending entry, and the lower entries kept being granted and refilled. Entry 15 had no vector read for 67 cycles, its 64-cycle timeout fell due first, and it was granted with the timeout status. Four more acquires of the run went the same way.
+     - serious
+     - The read sequencer takes pending entries in turn from the one after the last read. A timeout waits for the entry's reads, so the status is judged on the vector. A granted entry drops the reads it has not started, which frees the read port for tokens.
+     - quad ``test=workload``, ``make reference``

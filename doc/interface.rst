@@ -355,12 +355,12 @@ These choices lie within the rules above, and a bench must accept them.
 
 * A slice token overwrites its join entry, so the entry is the slice's latest completion. The quad's epoch is replaced, and sent, only when the new serial minimum of the four entries has reached it and differs from it. A minimum that moves back sends nothing.
 * A token replaces a valid vector entry only when it has reached the entry and differs from it, so at a distance of exactly 0x8000 the entry is kept.
-* The vector's read port serves the die link first, though not twice in a row while another source waits, then the reads of a new acquire, then the crossbar register, in which the join comes before ``tkn_in``.
+* The vector's read port serves the die link first, though not twice in a row while another source waits, then the reads of a new acquire, then the crossbar register, in which the join comes before ``tkn_in``. Waiting acquires are read in turn, starting from the entry after the last one read, and an acquire granted before its reads start is not read.
 * ``tkn_out`` takes die-link and join tokens in turn when both wait. A die-link token waits for room toward ``tkn_out``, so ``tkn_out_ready`` held at 0 eventually stops the link's receive side, and through its window the partner's transmitter.
 * ``tkn_in_ready`` rises at the third ``clk_core`` edge after ``rst_core_n`` rises and falls only after the read port has been given to another source.
 * ``tkn_acq_ready``, ``tkn_out_valid`` and ``tkn_gnt_valid`` stay 0 after a core reset until every slice has ended its clear. ``tkn_acq_ready`` is also 0 for a few cycles while an entry's earlier acquire still has reads in flight.
 * An acquire takes the lowest free entry, and among acquires ready in the same cycle the lowest entry is granted first. An acquire on a disabled stream is granted without its reads, with ``tkn_gnt_valid`` two edges after its acceptance.
-* The timeout counts from the acquire's acceptance in units of 16 cycles against the stream's current ``STREAM_TIMEOUT``. ``tkn_gnt_valid`` rises two edges after the timeout is reached. The status bit is fixed when the grant is loaded, so an acquire that is complete by then is granted without the timeout status. ``ACQUIRE_TIMEOUTS`` counts at the grant's handshake.
+* The timeout counts from the acquire's acceptance in units of 16 cycles against the stream's current ``STREAM_TIMEOUT``. ``tkn_gnt_valid`` rises two edges after the timeout is reached, or two edges after the acquire's own vector reads if they end later. The status bit is fixed when the grant is loaded, so an acquire that is complete by then is granted without the timeout status. ``ACQUIRE_TIMEOUTS`` counts at the grant's handshake.
 * The register address is decoded on all 8 bits. Writes to read-only registers answer OKAY and change nothing. ``wstrb`` bits 3:2 are ignored, and read data bits 31:16 are 0.
 * AW, W and AR each have a holding register. A channel's ready falls after acceptance and rises again after the response is taken. A waiting read and a waiting write take turns.
 

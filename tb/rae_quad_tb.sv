@@ -627,7 +627,7 @@ module rae_quad_tb;
       latency_worst = latency;
       latency_where = where;
     end
-    if (latency > 8) fail($sformatf("grant %0d cycles after the arrival of a token from %s", latency, where));
+    if (latency > GRANT_LATENCY) fail($sformatf("grant %0d cycles after the arrival of a token from %s", latency, where));
   endfunction
 
   task automatic wait_tokens_taken();

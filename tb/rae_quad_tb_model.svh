@@ -27,6 +27,7 @@
   bit          reg_hit_by_reset;
 
   localparam int REGISTER_SETTLE = 12;
+  localparam int GRANT_LATENCY = 8;
 
   function automatic void reg_model_reset();
     reg_enable = 16'hffff;
@@ -197,7 +198,7 @@
     grant_edge[id] = -1;
   endfunction
 
-  function automatic void model_grant(input int id, input bit timeout, input longint tick);
+  function automatic void model_grant(input int id, input bit timeout, input longint offer, input longint tick);
     acquire_t entry;
     longint   waited;
     if (!acq_table[id].live) begin
@@ -214,8 +215,8 @@
       if (!timeout_allowed(entry.stream, waited)) begin
         fail($sformatf("timeout grant of id %0d (stream %0d) after %0d cycles, timeout %0d", id, entry.stream, waited, reg_timeout[entry.stream]));
       end
-      if (entry.met_since >= 0 && tick - entry.met_since > grant_bound + (contention - entry.busy_base)) begin
-        fail($sformatf("timeout grant of id %0d although it was reached %0d cycles earlier", id, tick - entry.met_since));
+      if (entry.met_since >= 0 && offer - entry.met_since > GRANT_LATENCY) begin
+        fail($sformatf("timeout grant of id %0d offered %0d cycles after every quad reached it", id, offer - entry.met_since));
       end
       reg_acquire_timeouts++;
       grant_timeouts++;

@@ -47,6 +47,7 @@
   bit               trace_tokens;
   bit               trace_ready;
   bit               gnt_was_stalled;
+  longint           gnt_offer_edge;
   logic [8:0]       gnt_stalled_payload;
   bit               out_was_stalled;
   logic [23:0]      out_stalled_payload;
@@ -86,6 +87,7 @@
     dl_arrival_token.delete();
     dl_arrival_edge = -1;
     gnt_was_stalled = 1'b0;
+    gnt_offer_edge = -1;
     out_was_stalled = 1'b0;
   endfunction
 
@@ -152,6 +154,7 @@
     if (gnt_was_stalled && (!tkn_gnt_valid || {tkn_gnt_id, tkn_gnt_timeout} != gnt_stalled_payload)) begin
       fail("tkn_gnt: grant withdrawn or changed while tkn_gnt_ready was low");
     end
+    if (!gnt_was_stalled) gnt_offer_edge = tick;
     gnt_was_stalled = tkn_gnt_valid && !tkn_gnt_ready;
     gnt_stalled_payload = {tkn_gnt_id, tkn_gnt_timeout};
     if (gnt_was_stalled) contention++;
@@ -162,7 +165,7 @@
     if (trace_tokens && tkn_in_valid && tkn_in_ready) note($sformatf("tkn_in quad %0d stream %0d epoch %h", tkn_in_quad, tkn_in_stream, tkn_in_epoch));
     if (trace_tokens && tkn_out_valid && tkn_out_ready) note($sformatf("tkn_out quad %0d stream %0d epoch %h", tkn_out_quad, tkn_out_stream, tkn_out_epoch));
     if (tkn_gnt_valid && tkn_gnt_ready) begin
-      model_grant(int'(tkn_gnt_id), tkn_gnt_timeout, tick);
+      model_grant(int'(tkn_gnt_id), tkn_gnt_timeout, gnt_offer_edge, tick);
       contention++;
     end
 

@@ -32,6 +32,9 @@ signoff_only() {
 step "slice lock, design, bench, mutants, coverage" signoff_only rae_slice lock,design,bench,mutants,coverage ci_rae_slice
 step "quad lock, design, bench, mutants, coverage" signoff_only rae_quad lock,design,bench,mutants,coverage ci_rae_quad
 
+# every bench run's port trace against the Python reference model
+step "reference model" make reference
+
 # the slice's flow through global placement, held to its constraints, supplies and floorplan
 step "slice flow through global placement" make flow-ci
 step "slice early sign-off" signoff run signoff/rae_slice.toml --early build/rae_slice/global_place.odb -j "$jobs"

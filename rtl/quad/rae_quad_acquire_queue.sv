@@ -96,7 +96,10 @@ module rae_quad_acquire_queue (
   logic [15:0]       sequence_epoch;
   logic [1:0]        sequence_row;
   logic              sequence_start;
+  logic [15:0]       start_after;
+  logic [15:0]       pending_after;
   logic [15:0]       start_pick;
+  logic [15:0]       started;
   logic [3:0]        start_stream;
   logic [15:0]       start_epoch;
   logic [15:0]       arriving_limit;
@@ -248,13 +251,14 @@ module rae_quad_acquire_queue (
     assign enabled = stream_enable[stream];
     assign timed_out = (limit != 16'd0) & (ticks >= limit);
 
+    // a timeout waits for the entry's reads, because before them a complete acquire would be granted with the timeout status
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reached_ready <= 1'b0;
         timeout_ready <= 1'b0;
       end else begin
         reached_ready <= valid[i] & ~release_entry[i] & ((reads_finished & complete) | ~enabled);
-        timeout_ready <= valid[i] & ~release_entry[i] & timed_out;
+        timeout_ready <= valid[i] & ~release_entry[i] & reads_finished & timed_out;
       end
     end
 
@@ -266,8 +270,16 @@ module rae_quad_acquire_queue (
   end
 
   // read sequencer: the four rows of one acquire's stream, one acquire at a time
+  // entries are taken in turn from the one after the last read, so that a high entry is not starved by low entries that refill
   assign sequence_start = ~sequence_busy & (|reads_pending);
-  assign start_pick = lowest(reads_pending);
+
+  for (genvar i = 0; i < 16; i++) begin : g_after
+    assign start_after[i] = (4'(i) > sequence_index);
+  end
+
+  assign pending_after = reads_pending & start_after;
+  assign start_pick = (|pending_after) ? lowest(pending_after) : lowest(reads_pending);
+  assign started = sequence_start ? start_pick : 16'd0;
 
   always_comb begin
     start_stream = '0;
@@ -280,16 +292,19 @@ module rae_quad_acquire_queue (
     end
   end
 
+  // a granted entry drops the reads it has not started, because they would only hold up tokens at the read port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_pending <= '0;
       reads_done <= '1;
       sequence_busy <= 1'b0;
+      sequence_index <= '0;
     end else begin
-      reads_pending <= (reads_pending & ~(sequence_start ? start_pick : 16'd0)) | allocate;
-      reads_done <= (reads_done & ~allocate) | ((acquire_hit & acquire_hit_last) ? (16'd1 << acquire_hit_index) : 16'd0);
+      reads_pending <= (reads_pending & ~started & ~release_entry) | allocate;
+      reads_done <= (reads_done & ~allocate) | (reads_pending & ~started & release_entry) | ((acquire_hit & acquire_hit_last) ? (16'd1 << acquire_hit_index) : 16'd0);
       if (sequence_start) begin
         sequence_busy <= 1'b1;
+        sequence_index <= encode(start_pick);
       end else if (read_taken & (sequence_row == 2'd3)) begin
         sequence_busy <= 1'b0;
       end
@@ -298,7 +313,6 @@ module rae_quad_acquire_queue (
 
   always_ff @(posedge clk) begin
     if (sequence_start) begin
-      sequence_index <= encode(start_pick);
       sequence_stream <= start_stream;
       sequence_epoch <= start_epoch;
       sequence_row <= '0;
