@@ -35,24 +35,28 @@ proc find_inst {block name} {
   return $inst
 }
 
-# cells on the data paths of a report, between the launch and the data arrival
+# cells on the data paths of a report, between the startpoint's own pins and the endpoint's
 proc data_path_cells {report_file} {
   set cells {}
+  set start ""
+  set end ""
   set in_data 0
   set file [open $report_file]
   foreach line [split [read $file] "\n"] {
-    if {[string match "Startpoint:*" $line]} {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
       set in_data 0
+    } elseif {[regexp {^Endpoint: (\S+)} $line -> end]} {
+      continue
     } elseif {[string match "*data arrival time*" $line]} {
       set in_data -1
     } elseif {$in_data >= 0 && [regexp {[v^] (\S+) \((\S+)\)\s*$} $line -> pin cell]} {
       if {$cell eq "in"} {
         set in_data 1
       } elseif {[regexp {^(.*)/([^/]+)$} $pin -> instance pin_name]} {
-        if {$in_data} {
-          lappend cells $instance
-        } elseif {$pin_name in {Q QN}} {
+        if {$instance eq $start} {
           set in_data 1
+        } elseif {$in_data && $instance ne $end} {
+          lappend cells $instance
         }
       }
     }
@@ -78,7 +82,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       error "eco: no instance $name in the database"
     }
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
     set faster [faster_master [$master getName]]
