@@ -27,12 +27,13 @@ $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb $(back_scripts) flow/scri
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,$(BUILD)/$(1)/route.log,ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.odb $(back_scripts) flow/scripts/eco.tcl \
+$(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.odb $(back_scripts) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
   flow/levels/$(1).tcl constraints/$(1).sdc
 	$$(write_stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_openroad,$(1),eco,$(BUILD)/$(1)/eco.log)
+	$$(call run_openroad,$(1),eco_apply,$(BUILD)/$(1)/eco_apply.log)
 
 $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/eco.odb $(back_scripts) flow/scripts/finish.tcl \
   flow/levels/$(1).tcl constraints/$(1).sdc

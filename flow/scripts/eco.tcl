@@ -69,6 +69,9 @@ proc worst {path_delay corner} {
   return [worst_slack -$path_delay -corner $corner]
 }
 
+foreach inst [$block getInsts] {
+  set original([$inst getName]) [[$inst getMaster] getName]
+}
 set hold_before [expr {min([worst min SS], [worst min FF])}]
 puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps" [worst max SS] $hold_before]
 set swapped 0
@@ -106,9 +109,16 @@ puts [format "eco: after %d swaps, setup %.1f ps at SS, hold %.1f ps" $swapped $
 report_checks -path_delay max -corner SS -group_path_count 10 -sort_by_slack -digits 1 > $out/eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out/eco_hold.txt
 
-# a swap only speeds a path up, so hold can only lose; the stage fails rather than hand on a new miss
+# A swap only speeds a path up, so hold can only lose, and the stage fails rather than hand on a new miss.
+# Extraction rewrites the routed wires and drops the router's patches, so the swaps are written out and
+# applied to the routed database in a session of its own.
 if {$hold_after < 0 && $hold_after < $hold_before} {
-  write_db $out/eco_failed.odb
-  error "eco: hold fell to $hold_after ps, database in $out/eco_failed.odb"
+  error "eco: hold fell to $hold_after ps"
 }
-write_db $out/eco.odb
+set list [open $out/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  if {[info exists original([$inst getName])] && $original([$inst getName]) ne [[$inst getMaster] getName]} {
+    puts $list "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $list

@@ -24,7 +24,7 @@ report_worst_slack -min
 set setup_margin 10
 set hold_margin 15
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
