@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R11 come from that review and were fixed in the plan. A second review of the fixed plan, by the same method, gave S1 to S6. Their fixes changed the die link, the register clocking, the reset rules and the writeback numbers, and are part of the interface specification. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R11 come from that review and were fixed in the plan. A second review of the fixed plan, by the same method, gave S1 to S6. Their fixes changed the die link, the register clocking, the reset rules and the writeback numbers, and are part of the interface specification. No requirement was eased. T1 was found in the RTL when the Python reference model first judged the benches' port traces.
 
 The last column names the test or run that covers each case. Slice and quad tests are runs of the slice and quad testbenches (``+test=NAME``), and the models are the Murphi models run by ``make model``.
 

@@ -50,8 +50,9 @@ The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PA
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | signoff's lock, design, bench and mutant checks at both levels, the slice's flow through global placement with its checks, and the early sign-off of both levels |
+| `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels, the reference model check, the slice's flow through global placement with its checks, and the early sign-off of both levels |
 | `make model` | the Murphi models of the protocol and the pipelines (outside CI) |
+| `make reference` | every bench run's port trace judged against the Python reference model (`model/reference/`) |
 | `make place-rae_slice`, `make place-rae_quad` | the flow through placement, one database a stage under `build/<level>/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks |
 | `make scan-sim-rae_slice` | the scan shift simulation through every chain of a level |
@@ -67,7 +68,7 @@ The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PA
 | `rtl/` | `common/` wrappers of the macros, clock gate and synchronizers; `slice/` and `quad/` |
 | `sim/` | simulation models of the macros and the clock gate |
 | `tb/` | the self-checking benches of both levels |
-| `model/` | Murphi models |
+| `model/` | Murphi models, and the Python reference model in `model/reference/` |
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
 | `flow/` | the Yosys and OpenROAD flow, one script a stage, and the kit set-up script |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
