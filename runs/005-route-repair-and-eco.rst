@@ -44,3 +44,51 @@ The new ``eco`` stage (``flow/scripts/eco.tcl``) runs between routing and fill o
    * - after 14 swaps
      - +20.0 ps
      - +4.4 ps
+
+Extraction and the router's patches
+-----------------------------------
+
+The first slice built with the ECO stage failed sign-off's routing check with about 12,000 markers (``Min_Area`` on M2 to M5 and ``Corner_Spacing``), spread over the whole block. The ECO session had written its database after extracting the parasitics, and extraction rewrites the routed wires: a DEF of the routed database holds 39,699 patch rectangles of the detailed router, the final DEF after that ECO 118. The stage now writes its swaps to ``eco_swaps.txt`` and a second session (``flow/scripts/eco_apply.tcl``) applies them to the routed database as the router left it. The final stage already wrote its database before extracting.
+
+The same slice also failed the slew limit again on the 92-load net of the merge datapath (392 ps at SS, 418 ps at FF, against 320 ps), which had passed on the earlier route. At the global-routing estimate the net read about 300 ps. The route stage's design repair now keeps 20% margin on slew and capacitance, and inserted 6 buffers in 5 nets of the slice.
+
+The slice signed off
+--------------------
+
+``make signoff`` at commit 79a00fe rebuilt the slice and the ECO swapped 11 cells (setup +0.2 ps before, +9.2 ps after, on the flow's extracted timing). The whole sign-off run of that slice, with ``--record``, failed only on the three pending rows of the earlier misses, under which nothing failed any more, so the rows were removed and its figures recorded in ``runs/signoff.csv``. Figures of that run (run 009):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 007 (commit 44768cf)
+     - run 009 (commit 79a00fe)
+   * - setup, func SS
+     - -3.2 ps (two gating checks)
+     - +9.2 ps
+   * - hold, worst corner
+     - +9.0 ps (SS)
+     - +6.2 ps (SS)
+   * - slew over 320 ps
+     - none
+     - none
+   * - placed cells, cell area
+     - 21,220, 3,075.5 um2
+     - 21,214, 3,076.5 um2
+   * - utilization of the core
+     - 53.9%
+     - 53.9%
+   * - IR drop
+     - 0.41%
+     - 0.41% (2.9 mV)
+   * - clock skew, latency, clock-pin slew
+     - 61 ps, 303 ps, 25 ps
+     - 61 ps, 303 ps, 27 ps
+   * - power (typical, workload)
+     - 25.5 mW
+     - 25.5 mW, 21.2 mW of it in the macros (estimate)
+   * - DRC, LVS, router violations
+     - clean, clean, 0
+     - clean, clean, 0
+
+Timing through the macros rests on their typical-only views and is an estimate. The slice's die is 131.328 x 87.48 um (11,488.6 um2). At the requirements' utilization of 52% the routed cells and macros (5,885 um2) would need 11,318 um2 of core, so the present outline is the one to enter into the limits.

@@ -78,6 +78,37 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 6,678 after the first iteration, then DRT-0206
      - 50,386 placed, 63% of the core rows
 
+   * - 007
+     - 44768cf
+     - rae_slice, pin access before global routing
+     - GDS, sign-off
+     - -3.2 (signoff, gating checks)
+     - -4.4 (signoff)
+     - +9.0 (signoff)
+     - 0
+     - 0 router, DRC clean
+     - 11,488.6 die, 53.9% utilization
+   * - 008
+     - 44768cf
+     - rae_quad, views of run 007
+     - global route, crashed
+     - -14.0 (global routing estimate)
+     - -41.7 (global routing estimate)
+     - not timed
+     - 0
+     - not run
+     - not measured
+   * - 009
+     - 79a00fe
+     - rae_slice, ECO stage, 20% slew margin
+     - GDS, sign-off
+     - +9.2 (signoff, func SS)
+     - 0
+     - +6.2 (signoff, SS)
+     - 0
+     - 0 router, DRC clean
+     - 11,488.6 die, 53.9% utilization
+
 Records
 -------
 
@@ -85,3 +116,4 @@ Records
 * :doc:`003-placed-timing` gives placed timing of both levels and the decision path (R10).
 * :doc:`002-slice-first-route` takes the slice to GDS and through sign-off (run 005).
 * :doc:`004-quad-first-route` records why the quad's detailed routing stopped (run 006).
+* :doc:`005-route-repair-and-eco` gives the route stage's crash at the top, the ECO stage and the slice's first passing sign-off (runs 007 to 009).
