@@ -59,7 +59,7 @@ $(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
 
 # the project's own sign-off scripts; CHECK_STAGE=place holds the placed databases to the targets
 CHECK_STAGE ?= final
-OWN_CHECKS := xcheck xcheck-netlist targets irsplit flat-timing floorplan
+OWN_CHECKS := xcheck xcheck-netlist targets irsplit flat-timing floorplan bumps
 .PHONY: checks $(addprefix check-,$(OWN_CHECKS)) check-flat-timing-estimate
 
 checks:
@@ -90,6 +90,10 @@ check-flat-timing:
 
 check-flat-timing-estimate:
 	python3 tests/checks/flat_timing.py --from place --build $(BUILD) --work $(BUILD)/checks/flat
+
+# the bump array that sign-off feeds the quad from is the one that the finish stage derives from its M9 straps
+check-bumps:
+	grep -v '^#' signoff/rae_quad.bumps.toml | diff - $(BUILD)/rae_quad/power_sources.toml
 
 check-floorplan:
 	@for level in rae_slice rae_quad; do \

@@ -1,4 +1,4 @@
-include = "signoff/rae_quad.limits.toml"
+include = ["signoff/rae_quad.limits.toml", "signoff/rae_quad.bumps.toml"]
 design = "designs/rae_quad.json"
 
 [files]
