@@ -106,6 +106,6 @@ check-floorplan:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-flow || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory SCAN_SIM_STAGE=final scan-sim-rae_slice scan-sim-rae_quad || status=1; \
+	$(MAKE) --no-print-directory ABSTRACT_FROM=final checks || status=1; \
+	$(MAKE) --no-print-directory ABSTRACT_FROM=final SCAN_SIM_STAGE=final scan-sim-rae_slice scan-sim-rae_quad || status=1; \
 	exit $$status

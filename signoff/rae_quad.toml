@@ -51,3 +51,19 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[16]", "axi_rdata[17]", "axi_rdata[18]", "axi_rdata[19]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[22]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "registers are 16 bits wide and read 0 above; the slave answers only OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are 16 bits wide, so writes ignore the upper data bytes and their strobes"
+
+[[allow]]
+what = "constant_output"
+names = ["dl_tx_flit[24]", "dl_tx_flit[25]", "dl_tx_flit[26]", "dl_tx_flit[27]", "dl_tx_flit[28]"]
+reason = "reserved bits of the die-link flit, sent as 0 and covered by the CRC"
