@@ -92,3 +92,28 @@ The slice signed off
      - clean, clean, 0
 
 Timing through the macros rests on their typical-only views and is an estimate. The slice's die is 131.328 x 87.48 um (11,488.6 um2). At the requirements' utilization of 52% the routed cells and macros (5,885 um2) would need 11,318 um2 of core, so the present outline is the one to enter into the limits.
+
+The quad's first sign-off run
+-----------------------------
+
+``make signoff`` was started in a fresh clone at commit 79a00fe. It rebuilt both levels from synthesis to GDS and signed off the slice (SIGNOFF PASS, 29 checks). Commits that changed only the pending list, ``runs/signoff.csv`` and the quad's bump array (``signoff/rae_quad.bumps.toml``) were pulled into the clone before its sign-off runs began; no stage input changed. The quad routed with 0 violations in about 70 minutes on 6 threads, and the ECO stage found nothing under +5 ps (setup +9.7 ps, hold +9.2 ps on the flow's extracted timing). Sign-off run 010 of the quad passed 25 checks and failed five:
+
+.. code-block:: text
+
+   FAIL  structure    23 constant outputs and 18 unread inputs not listed under [[allow]]
+   FAIL  crossings    5534 crossings with no [[crossing]] entry
+   FAIL  ir           drop/VDD: 13.236 % (at most 1.9), 92.7 mV at clkbuf_regs_2_clk_dl (202.662, 93.69)
+                      drop/VSS: 6.5307 % (at most 1.9), 45.7 mV at u_token_vector.u_macro (182.444, 158.112)
+   FAIL  gatesim      synth/test=workload: BENCH FAIL, ERROR 0.625 ns core 0: slice 0: wb_valid during core reset or clear
+   FAIL  record       no rae_quad rows in runs/signoff.csv
+
+The constant outputs and unread inputs are the AXI data's upper halves, the responses' low bit and the die-link flit's reserved bits, which the specification leaves constant; they are now allowed with their reasons, and a run of the structure check alone passes. The gate-level failure is the bench's: from a random start the slices' outputs hold any value until the power-up reset has passed the quad's reset synchronizer, and the bench judged them from the first edge. Its core-side monitors now start at the edge at which the reset acts. The crossings, the drop and the record stand as pending rows.
+
+Of the project's own checks on this build, the four-state simulations of RTL and netlists, the targets (SLVT 5.4% in the slice and 4.0% at the top), the bump array and the scan shift simulations (2 chains of the slice, 10 of the quad) pass. The IR split fails with the top's drop. Flat timing of the whole quad, with both final netlists and each copy's parasitics, meets setup (+9 ps at SS) but fails hold by 64 ps at SS and 52 ps at FF on 10 paths from a slice's ``tok_epoch`` registers to the join's entries. There the slices' flops are clocked 385 ps after the clock port and the join's 583 ps, while the quad's own analysis on the slice's views passed hold by +21 ps at SS, so the two disagree by about 180 ps on the clock at the slices' pins. The cause was not found in this pass. The floorplan check fails on the finished slice because it counts the fill cells into the utilization (97%); it holds at placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 31d49eb. Its last change, the acquire queue's read order and timeout (review row T1), came from the reference model's check of the quad's workload trace. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit and in a run record.
+
+The quad's die is 416.352 x 195.21 um (81,276 um2), an L with the notch for the L2 crossbar switch. Sign-off counts 63.0% of the core rows used with the four slices; the targets check finds cells, register files and slices on 80.1% of the L's own area (the die less the notch). These outlines, and the slice's, are the ones to enter into the limits.

@@ -109,6 +109,17 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0 router, DRC clean
      - 11,488.6 die, 53.9% utilization
 
+   * - 010
+     - 79a00fe
+     - rae_quad, views of run 009
+     - GDS, sign-off
+     - +5.5 (signoff, func SS)
+     - 0
+     - +9.2 (signoff, FF); -64 flat (own check)
+     - 0
+     - 0 router, DRC clean
+     - 81,276 die, 63.0% of the core rows
+
 Records
 -------
 
@@ -116,4 +127,4 @@ Records
 * :doc:`003-placed-timing` gives placed timing of both levels and the decision path (R10).
 * :doc:`002-slice-first-route` takes the slice to GDS and through sign-off (run 005).
 * :doc:`004-quad-first-route` records why the quad's detailed routing stopped (run 006).
-* :doc:`005-route-repair-and-eco` gives the route stage's crash at the top, the ECO stage and the slice's first passing sign-off (runs 007 to 009).
+* :doc:`005-route-repair-and-eco` gives the route stage's crash at the top, the ECO stage and the slice's first passing sign-off, the quad's first sign-off run and RTL freeze (runs 007 to 010).

@@ -280,6 +280,7 @@ module rae_quad_tb;
 
   // resets as the checks see them
   bit          core_checks_on;
+  bit          core_powered;
   bit          core_model_reset_due;
   longint      core_effect_edge;
   longint      core_release_edge;
@@ -291,6 +292,12 @@ module rae_quad_tb;
   longint      axi_effect_edge;
   longint      axi_release_edge;
   int          resets_done;
+
+  // the slices' outputs start from any state, so nothing of theirs is judged before the power-up reset acts
+  function automatic bit core_judged(input longint tick);
+    if (core_checks_on && tick >= core_effect_edge) core_powered = 1'b1;
+    return core_powered;
+  endfunction
 
   function automatic bit core_in_reset(input longint tick);
     return tick >= core_effect_edge && (!rst_core_n || tick <= core_release_edge);
@@ -369,7 +376,7 @@ module rae_quad_tb;
   function automatic void core_reset_checks(input longint tick);
     bit in_reset;
     bit clearing;
-    if (!core_checks_on) return;
+    if (!core_judged(tick)) return;
     if (core_model_reset_due && tick >= core_effect_edge) begin
       core_model_reset_due = 1'b0;
       model_core_reset();
@@ -555,6 +562,7 @@ module rae_quad_tb;
     partner_init();
     axi_init();
     core_checks_on = 1'b0;
+    core_powered = 1'b0;
     axi_checks_on = 1'b0;
     core_model_reset_due = 1'b0;
     dut_session_reset_due = 1'b0;

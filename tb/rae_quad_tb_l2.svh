@@ -238,7 +238,7 @@
     always @(posedge clk_core) begin
       automatic longint tick = cc;
       automatic int     pick;
-      l2_monitor(n, tick);
+      if (core_judged(tick)) l2_monitor(n, tick);
       if (sl_wn_valid[n] && sl_wn_ready[n]) void'(wn_queue[n].pop_front());
       if (sl_rel_valid[n] && sl_rel_ready[n]) void'(rel_queue[n].pop_front());
 

@@ -151,7 +151,7 @@
   always @(posedge clk_core) begin
     automatic longint tick = cc;
 
-    if (gnt_was_stalled && (!tkn_gnt_valid || {tkn_gnt_id, tkn_gnt_timeout} != gnt_stalled_payload)) begin
+    if (core_judged(tick) && gnt_was_stalled && (!tkn_gnt_valid || {tkn_gnt_id, tkn_gnt_timeout} != gnt_stalled_payload)) begin
       fail("tkn_gnt: grant withdrawn or changed while tkn_gnt_ready was low");
     end
     if (!gnt_was_stalled) gnt_offer_edge = tick;
@@ -164,7 +164,7 @@
     if (trace_tokens && tkn_acq_valid && tkn_acq_ready) note($sformatf("acquire id %0d stream %0d epoch %h", tkn_acq_id, tkn_acq_stream, tkn_acq_epoch));
     if (trace_tokens && tkn_in_valid && tkn_in_ready) note($sformatf("tkn_in quad %0d stream %0d epoch %h", tkn_in_quad, tkn_in_stream, tkn_in_epoch));
     if (trace_tokens && tkn_out_valid && tkn_out_ready) note($sformatf("tkn_out quad %0d stream %0d epoch %h", tkn_out_quad, tkn_out_stream, tkn_out_epoch));
-    if (tkn_gnt_valid && tkn_gnt_ready) begin
+    if (tkn_gnt_valid && tkn_gnt_ready && core_judged(tick)) begin
       model_grant(int'(tkn_gnt_id), tkn_gnt_timeout, gnt_offer_edge, tick);
       contention++;
     end
@@ -185,13 +185,13 @@
       contention++;
     end
 
-    if (out_was_stalled && (!tkn_out_valid || {tkn_out_quad, tkn_out_stream, tkn_out_epoch} != out_stalled_payload)) begin
+    if (core_judged(tick) && out_was_stalled && (!tkn_out_valid || {tkn_out_quad, tkn_out_stream, tkn_out_epoch} != out_stalled_payload)) begin
       fail("tkn_out: token withdrawn or changed while tkn_out_ready was low");
     end
     out_was_stalled = tkn_out_valid && !tkn_out_ready;
     out_stalled_payload = {tkn_out_quad, tkn_out_stream, tkn_out_epoch};
     if (out_was_stalled) contention++;
-    if (tkn_out_valid && tkn_out_ready) begin
+    if (tkn_out_valid && tkn_out_ready && core_judged(tick)) begin
       model_token_out(int'(tkn_out_quad), int'(tkn_out_stream), tkn_out_epoch, tick);
       out_last_edge = tick;
       contention++;
