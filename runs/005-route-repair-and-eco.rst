@@ -107,7 +107,7 @@ The quad's first sign-off run
    FAIL  gatesim      synth/test=workload: BENCH FAIL, ERROR 0.625 ns core 0: slice 0: wb_valid during core reset or clear
    FAIL  record       no rae_quad rows in runs/signoff.csv
 
-The constant outputs and unread inputs are the AXI data's upper halves, the responses' low bit and the die-link flit's reserved bits, which the specification leaves constant; they are now allowed with their reasons, and a run of the structure check alone passes. The gate-level failure is the bench's: from a random start the slices' outputs hold any value until the power-up reset has passed the quad's reset synchronizer, and the bench judged them from the first edge. Its core-side monitors now start at the edge at which the reset acts. The crossings, the drop and the record stand as pending rows.
+The constant outputs and unread inputs are the AXI data's upper halves, the responses' low bit and the die-link flit's reserved bits, which the specification leaves constant; they are now allowed with their reasons, and a run of the structure check alone passes. The gate-level failure is the bench's: from a random start the slices' outputs hold any value until the power-up reset has passed the quad's reset synchronizer, and the bench judged them from the first edge. Its core-side monitors now start at the edge at which the reset acts. The quad's configuration listed no crossings; they are now entered by scheme with their reasons (synchronizers, resets, the AXI request and response held behind their toggles, the receive FIFO behind its Gray pointer, and the static ``cfg_quad_id``), and a run of the crossings check alone passes. The drop and the record stand as pending rows.
 
 Of the project's own checks on this build, the four-state simulations of RTL and netlists, the targets (SLVT 5.4% in the slice and 4.0% at the top), the bump array and the scan shift simulations (2 chains of the slice, 10 of the quad) pass. The IR split fails with the top's drop. Flat timing of the whole quad, with both final netlists and each copy's parasitics, meets setup (+9 ps at SS) but fails hold by 64 ps at SS and 52 ps at FF on 10 paths from a slice's ``tok_epoch`` registers to the join's entries. There the slices' flops are clocked 385 ps after the clock port and the join's 583 ps, while the quad's own analysis on the slice's views passed hold by +21 ps at SS, so the two disagree by about 180 ps on the clock at the slices' pins. The cause was not found in this pass. The floorplan check fails on the finished slice because it counts the fill cells into the utilization (97%); it holds at placement.
 

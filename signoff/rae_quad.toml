@@ -67,3 +67,39 @@ reason = "registers are 16 bits wide, so writes ignore the upper data bytes and 
 what = "constant_output"
 names = ["dl_tx_flit[24]", "dl_tx_flit[25]", "dl_tx_flit[26]", "dl_tx_flit[27]", "dl_tx_flit[28]"]
 reason = "reserved bits of the die-link flit, sent as 0 and covered by the CRC"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_toggle_reg", "request_toggle_reg", "u_die_link.link_up_dl_reg", "u_die_link.u_crc_errors_sync.gray_source[*]_reg", "u_die_link.u_replays_sync.gray_source[*]_reg", "u_die_link.u_retired_sync.gray_source[*]_reg", "u_die_link.u_rx_fifo.read_gray[*]_reg", "u_die_link.u_rx_fifo.u_write_gray_sync.d[*]_reg", "u_die_link.u_write_seq_sync.gray_source[*]_reg"]
+reason = "AXI request and acknowledge toggles, the link-up level, and Gray-coded counters and FIFO pointers between clk_core, clk_axi and clk_dl, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_dl_n"]
+reason = "asynchronous reset inputs, each into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_sync_n_reg", "u_die_link.link_live_core_reg", "u_die_link.rst_port_dl_n_reg"]
+reason = "the core reset and the link's reset request, carried into the other domains' reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_data[*]_reg", "request_strobe[*]_reg", "request_address[*]_reg"]
+reason = "an AXI write held in clk_axi registers until the clk_core side has taken it, which the synchronized request toggle announces"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data[*]_reg", "response_error_reg"]
+reason = "the register response held in clk_core registers until the clk_axi side has taken it, which the synchronized acknowledge toggle announces"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_die_link.u_rx_fifo.entries[*]_reg"]
+reason = "receive FIFO words written in clk_dl and read in clk_core only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_quad_id"]
+reason = "strap of the quad's number, fixed while the quad is out of reset"

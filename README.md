@@ -8,12 +8,12 @@ The picture shows the routed quad top of run 010 (commit 79a00fe): the three sli
 
 ## Status
 
-`rae_slice` is signed off: its whole sign-off run on the build of commit 79a00fe (run 009 in `runs/runs.rst`, with `--record`) gave no failing check but the pending rows of its earlier misses, which were then removed, and `make signoff` in a fresh clone of 79a00fe then gave SIGNOFF PASS with the same figures. Its figures are recorded in `runs/signoff.csv`. `rae_quad` is **not signed off**: its first whole sign-off run (run 010, built by `make signoff` at commit 79a00fe) passed 25 checks, among them setup and hold in both modes at every corner, electrical, routing, DRC, LVS, mutants, coverage and levels, and failed five. Every open item stands in `signoff/pending` with its figure.
+`rae_slice` is signed off: its whole sign-off run on the build of commit 79a00fe (run 009 in `runs/runs.rst`, with `--record`) gave no failing check but the pending rows of its earlier misses, which were then removed, and `make signoff` in a fresh clone of 79a00fe then gave SIGNOFF PASS with the same figures. Its figures are recorded in `runs/signoff.csv`. `rae_quad` is **not signed off**: its first whole sign-off run (run 010, built by `make signoff` at commit 79a00fe) passed 25 checks, among them setup and hold in both modes at every corner, electrical, routing, DRC, LVS, mutants, coverage and levels, and failed five, three of which are mended and confirmed by runs of those checks alone. Every open item stands in `signoff/pending` with its figure.
 
 - Closed: the specification and interface, the review table, four Murphi models (`make model`, 16 cases as expected), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, and CI (`bash .ci/run`, 7 steps, passed on commit 62099a2 in a fresh clone with an empty HOME, in about 25 minutes).
 - `make signoff` ran once from a fresh clone of commit 79a00fe: both levels to GDS, sign-off of both, and the own checks. Commits that changed only the pending list, `runs/signoff.csv`, documents and the quad's bump array (up to c35528e) were pulled into the clone before its sign-off runs; no stage input changed. Its last step, the scan shift simulations, rewrote the slice's views from placement and started to rebuild the quad, so it was stopped; the views were restored from the routed slice and the quad's scan simulation was run on the same build. Commit 9a5b797 makes that step keep the routed slice's views.
 - RTL freeze is declared at commit 31d49eb, whose fix of the acquire queue (review row T1) was the last RTL change. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
-- Open at the quad: the static IR drop (13.2% on VDD, 6.5% on VSS against 1.9%, fed from its 41 bumps), 5,534 clock-domain crossings that the configuration does not list yet, and `runs/signoff.csv`, which has no quad rows. Run 010 also failed structure and gatesim: the ports that the function leaves constant or unread are now allowed with their reasons (a run of the structure check alone passes), and the quad bench judged the slices' outputs before the power-up reset had acted, which the gate-level runs from random starts showed; the bench now judges them from the edge at which that reset acts, and a run of the design, bench and gatesim checks alone passes (16 of 16 gate-level runs). The project's own checks on the routed quad: the four-state simulation, the targets, the bump array and the scan shift through all 10 chains pass; flat timing of the whole quad fails hold by 64 ps at SS (52 ps at FF) on paths from the slices' `tok_epoch` registers to the join, where the slices' flops are clocked 385 ps and the join's 583 ps after the clock port, so flat timing places the slices' clock pins about 180 ps earlier than the quad's own analysis with the slice's views, for a reason not yet found; the IR split fails with the top's drop; the floorplan check fails on the finished slice because it counts the fill cells into the utilization (97%), a fault of the check at that stage.
+- Open at the quad: the static IR drop (13.2% on VDD, 6.5% on VSS against 1.9%, fed from its 41 bumps) and `runs/signoff.csv`, which has no quad rows. Run 010 also failed crossings, structure and gatesim. The 5,534 crossings are now listed in the quad's configuration by scheme with their reasons (synchronizers, resets, the AXI request and response held behind their toggles, the receive FIFO behind its Gray pointer, and the static `cfg_quad_id`, which sign-off takes on its reason alone), and a run of the crossings check alone passes. For structure and gatesim: the ports that the function leaves constant or unread are now allowed with their reasons (a run of the structure check alone passes), and the quad bench judged the slices' outputs before the power-up reset had acted, which the gate-level runs from random starts showed; the bench now judges them from the edge at which that reset acts, and a run of the design, bench and gatesim checks alone passes (16 of 16 gate-level runs). The project's own checks on the routed quad: the four-state simulation, the targets, the bump array and the scan shift through all 10 chains pass; flat timing of the whole quad fails hold by 64 ps at SS (52 ps at FF) on paths from the slices' `tok_epoch` registers to the join, where the slices' flops are clocked 385 ps and the join's 583 ps after the clock port, so flat timing places the slices' clock pins about 180 ps earlier than the quad's own analysis with the slice's views, for a reason not yet found; the IR split fails with the top's drop; the floorplan check fails on the finished slice because it counts the fill cells into the utilization (97%), a fault of the check at that stage.
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way, so nothing fails under it, and the limits are used as locked.
 - Every figure that rests on the macros' typical-only views (all slice timing through the arrays, the register files at the top, macro power) is an estimate.
 
