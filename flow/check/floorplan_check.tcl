@@ -62,7 +62,7 @@ proc hold_ports {patterns description test} {
     }
     lassign $shape layer x_min y_min x_max y_max
     if {![expr $test]} {
-      fail "port $name ($layer at [format %.3f %.3f $x_min $y_min]) is not $description"
+      fail "port $name ($layer at [format "%.3f %.3f" $x_min $y_min]) is not $description"
     }
   }
 }
@@ -138,9 +138,13 @@ if {$design eq "rae_slice"} {
   if {abs($aspect - 1.5) > 0.0075} {
     fail "die aspect is [format %.3f $aspect], not 1.5:1"
   }
+  # taps, fill and decap are left out, as in the targets
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
+      continue
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
@@ -280,11 +284,12 @@ if {$design eq "rae_quad"} {
     {$y_max >= $::die_top - 0.001 && $x_min >= $::x3_min && $x_max <= $::x3_max}
   hold_ports {axi_*} "on the south edge between u_slice0 and u_slice1 on M3 or M5" \
     {$y_min <= 0.001 && $x_min >= $::x0_max && $x_max <= $::x1_min && $layer in {M3 M5}}
+  # the notch is a blockage inside the die, and the pin placer keeps its pins one track (48 nm) clear of it
   if {$notch ne ""} {
     hold_ports {tkn_*} "on the notch's west edge" \
-      {abs($x_max - $::notch_x) < 0.001 && $y_min >= $::notch_y}
+      {abs($x_max - $::notch_x) < 0.1 && $y_min >= $::notch_y}
     hold_ports {dl_*} "on the notch's south edge" \
-      {abs($y_max - $::notch_y) < 0.001 && $x_min >= $::notch_x}
+      {abs($y_max - $::notch_y) < 0.1 && $x_min >= $::notch_x}
   }
 }
 

@@ -25,7 +25,10 @@ set tap_distance 25
 # power grid
 set strap_pitch 5.4
 set upper_pitch 10.8
-set power_pitch 21.6
+set power_pitch 6.4
+set slice_grid_halo 0.27
+set bump_pitch 40.0
+set bump_pad 16.0
 
 # placement
 set place_density 0.60

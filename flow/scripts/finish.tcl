@@ -49,12 +49,12 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/final_hold.txt
 
 # Static drop, as an estimate before sign-off. A level whose grid ends on M9 is fed from bumps 40 um apart,
-# VDD and VSS alternating in both directions from (20, 20) um, each through the nearest M9 strap of its net.
-# Its points are written out for sign-off as well. Any other level is fed over its supply pins.
+# VDD and VSS alternating in both directions from (20, 20) um. Each bump is a 16 um pad that lands on every
+# M9 strap of its net beneath it, so it feeds points 1.6 um apart along those straps. The points are written
+# out for sign-off as well. Any other level is fed over its supply pins.
 # The kit gives M8 and M9 no resistance, which stops the analysis, so they get the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set bump_pitch 40.0
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set source_lines {}
@@ -63,7 +63,7 @@ foreach net {VDD VSS} parity {0 1} voltage {0.63 0.0} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
           [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
       }
     }
@@ -73,28 +73,34 @@ foreach net {VDD VSS} parity {0 1} voltage {0.63 0.0} {
     continue
   }
   set points {}
+  set bumps 0
   set locations [open $out/bumps_$net.loc w]
   for {set x 20.0; set column 0} {$x < $die_width} {set x [expr {$x + $bump_pitch}]; incr column} {
     for {set y 20.0; set row 0} {$y < $die_height} {set y [expr {$y + $bump_pitch}]; incr row} {
       if {($column + $row) % 2 != $parity} {
         continue
       }
-      set best ""
+      set landed 0
       foreach strap $straps {
-        lassign $strap strap_x low high
-        if {$y >= $low && $y <= $high && ($best eq "" || abs($strap_x - $x) < abs($best - $x))} {
-          set best $strap_x
+        lassign $strap left right bottom top
+        if {$left < $x - $bump_pad / 2 || $right > $x + $bump_pad / 2} {
+          continue
+        }
+        set strap_x [expr {($left + $right) / 2}]
+        for {set point_y [expr {$y - $bump_pad / 2 + 0.8}]} {$point_y < $y + $bump_pad / 2} {set point_y [expr {$point_y + 1.6}]} {
+          if {$point_y - 0.8 >= $bottom && $point_y + 0.8 <= $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+            puts $locations [format {%.3f, %.3f, 1.6, %.2f} $strap_x $point_y $voltage]
+            set landed 1
+          }
         }
       }
-      if {$best ne "" && abs($best - $x) <= $bump_pitch / 2} {
-        lappend points [format {["M9", %.3f, %.3f]} $best $y]
-        puts $locations [format {%.3f, %.3f, 1.6, %.2f} $best $y $voltage]
-      }
+      incr bumps $landed
     }
   }
   close $locations
   lappend source_lines "sources.$net = \[[join $points {, }]\]"
-  puts "$net: [llength $points] bumps"
+  puts "$net: $bumps bumps, [llength $points] points"
 }
 if {[llength $source_lines]} {
   set sources [open $out/power_sources.toml w]
