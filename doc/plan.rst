@@ -471,7 +471,9 @@ A stage at SS takes 35 to 40 ps (``NAND2xp5_ASAP7_75t_R`` with a fan-out of two)
 Power
 -----
 
-The slice's grid has M1 and M2 rails under M5 and M6 straps, and its M6 straps are its supply pins. The macros' M4 supply pins connect to the M5 straps over them. The top adds M7 straps over the slices, which connect to their M6 pins, and M8 and M9 straps for power only. The M9 straps are the top's supply pins. They are planned for a bump array of 40 um pitch with VDD and VSS bumps alternating in each row and column. Every strap then meets a bump of its own net every 80 um.
+The slice's grid has M1 and M2 rails under M5 and M6 straps, and its M6 straps are its supply pins. The macros' M4 supply pins connect to the M5 straps over them. The top adds M7 straps over the slices, which connect to their M6 pins, and M8 and M9 straps for power only. The M9 straps are the top's supply pins. They are planned for a bump array of 40 um pitch with VDD and VSS bumps alternating in each row and column, and each bump is a 16 um pad that lands on the M9 straps of its net beneath it.
+
+The current of all four slices spreads from the bumps through M9 and M8, so these layers carry 1.6 um straps at a 6.4 um pitch for each pair, which is as dense as the 1 um spacing rule for wide metal allows. Each pad then covers two or three straps of its net. The register files draw 2 mW each through 8.4 um of width, so they get M5 and M6 straps of their own at 2.16 um over the macro. The rows beside a slice have their rails on the edge of the slice's halo, so the slices' grid keeps a halo of only 0.27 um, and the top's M5 straps reach those rails. With the grid as first built (M8 and M9 at 21.6 um, one feed point a bump) the top dropped 13.2% on VDD, most of it along the row beside the slices' north edges, whose rail no M5 strap reached.
 
 The static IR-drop limit of 2.5% per rail applies to the sum of both levels, because a cell in a slice sees the top's drop at the slice's pins plus the slice's own. It is divided into 0.6% inside the slice and 1.9% at the top, which is 4.2 mV and 13.3 mV of the 0.7 V typical supply. The top takes the larger share because it carries the current of all four slices and its own logic from M9 down to M6 over distances of a few hundred um, while a slice's current runs through straps at most 138 um long. Both figures assume 3 mW for each ``fakeram_256x64`` and 2 mW for each register file, and are estimates.
 
