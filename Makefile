@@ -60,7 +60,7 @@ $(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
 # the project's own sign-off scripts; CHECK_STAGE=place holds the placed databases to the targets
 CHECK_STAGE ?= final
 OWN_CHECKS := xcheck xcheck-netlist targets irsplit flat-timing floorplan bumps
-.PHONY: checks $(addprefix check-,$(OWN_CHECKS)) check-flat-timing-estimate
+.PHONY: checks $(addprefix check-,$(OWN_CHECKS)) check-flat-timing-estimate check-spef-stitch
 
 checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -90,6 +90,10 @@ check-flat-timing:
 
 check-flat-timing-estimate:
 	python3 tests/checks/flat_timing.py --from place --build $(BUILD) --work $(BUILD)/checks/flat
+
+# the SPEF stitcher that flat timing reads through, on a toy hierarchy and on bad inputs
+check-spef-stitch: $(KIT)/lib/SS.list
+	python3 tests/cases/flat_timing/stitch_test.py --liberty-list $(KIT)/lib/SS.list
 
 # the bump array that sign-off feeds the quad from is the one that the finish stage derives from its M9 straps
 check-bumps:

@@ -3,10 +3,13 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import os
 import re
 import subprocess
 import sys
+
+import spef_stitch
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CORNERS = ("SS", "FF")
@@ -124,13 +127,12 @@ def final_views(arguments):
     return views
 
 
-def session(corner, mode, sdc, liberty, views, work, tree_built):
+def session(corner, mode, sdc, liberty, views, flat, work, tree_built):
     folder = os.path.join(work, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
     environment = dict(os.environ, LIBERTY=liberty, REPORTS=folder, SDC=sdc, CLOCK_TREE_BUILT="1" if tree_built else "0",
                        NETLISTS=f"{os.path.abspath(views['rae_slice'][0])} {os.path.abspath(views['rae_quad'][0])}",
-                       SLICE_SPEF=os.path.abspath(views["rae_slice"][1][corner]),
-                       TOP_SPEF=os.path.abspath(views["rae_quad"][1][corner]))
+                       SPEF=flat[corner])
     text = run(["sta", "-no_init", "-no_splash", "-exit", "tests/checks/flat_timing.tcl"],
                os.path.join(folder, "sta.log"), environment)
     results = {kind: (worst, total) for kind, worst, total in RESULT.findall(text)}
@@ -145,8 +147,40 @@ def session(corner, mode, sdc, liberty, views, work, tree_built):
             slack[kind] = (float(worst) / per_ns, float(total) / per_ns)
         except ValueError:
             raise Miss(f"sta gave no {kind} slack for {mode} at {corner} ({worst}): nothing is timed, log in {folder}/sta.log")
+    for kind in ("setup", "hold"):
+        port = re.search(rf"^FLAT ports_{kind} (\S+)$", text, re.MULTILINE)
+        try:
+            slack[f"ports_{kind}"] = float(port[1]) / per_ns
+        except (TypeError, ValueError):
+            raise Miss(f"sta gave no {kind} slack with the ports for {mode} at {corner}, log in {folder}/sta.log")
     unannotated = re.search(r"^FLAT unannotated (\d+)", text, re.MULTILINE)
-    return slack, int(instances[1]) if instances else 0, int(unannotated[1]) if unannotated else None, folder
+    partial = re.search(r"^FLAT partial (\d+)", text, re.MULTILINE)
+    if not unannotated or not partial:
+        raise Miss(f"sta gave no annotation count for {mode} at {corner}, log in {folder}/sta.log")
+    return slack, int(instances[1]) if instances else 0, (int(unannotated[1]), int(partial[1])), folder
+
+
+def stitched(views, work):
+    """One flat SPEF per corner, made once for each distinct pair of files."""
+    flat = {}
+    made = {}
+    for corner in CORNERS:
+        quad, block = views["rae_quad"][1][corner], views["rae_slice"][1][corner]
+        digest = hashlib.sha1()
+        for path in (quad, block):
+            with open(path, "rb") as handle:
+                for chunk in iter(lambda: handle.read(1 << 22), b""):
+                    digest.update(chunk)
+        key = digest.hexdigest()
+        if key not in made:
+            output = os.path.join(work, f"rae_quad_flat_{corner}.spef")
+            try:
+                spef_stitch.stitch(quad, block, output, log=lambda line: print(f"flat_timing: {corner}: {line}"))
+            except spef_stitch.Fault as fault:
+                raise Miss(f"cannot stitch the {corner} SPEFs: {fault}")
+            made[key] = output
+        flat[corner] = made[key]
+    return flat
 
 
 def shown(path):
@@ -183,8 +217,9 @@ def main():
                 raise Miss(f"no constraints {path}")
         views = final_views(arguments) if arguments.source == "final" else placed_views(arguments.build, kit, work)
         liberty = {corner: mended_liberty(kit, corner, work) for corner in CORNERS}
+        flat = stitched(views, work)
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = {(mode, corner): pool.submit(session, corner, mode, os.path.abspath(sdc), liberty[corner], views, work,
+            futures = {(mode, corner): pool.submit(session, corner, mode, os.path.abspath(sdc), liberty[corner], views, flat, work,
                                                    arguments.source == "final")
                        for mode, sdc in modes.items() for corner in CORNERS}
             results = {key: future.result() for key, future in futures.items()}
@@ -194,18 +229,21 @@ def main():
         return 1
 
     failures = []
-    for (mode, corner), (slack, instances, unannotated, folder) in sorted(results.items()):
+    for (mode, corner), (slack, instances, (unannotated, partial), folder) in sorted(results.items()):
         (setup, setup_total), (hold, hold_total) = slack["setup"], slack["hold"]
         print(f"flat_timing: {mode} {corner}: setup {setup:+.3f} ns (TNS {setup_total:.3f}), hold {hold:+.3f} ns "
-              f"(TNS {hold_total:.3f}), {instances} instances, {unannotated if unannotated is not None else '?'} loaded "
-              f"drivers without parasitics, reports in {shown(folder)}")
+              f"(TNS {hold_total:.3f}), {instances} instances, {unannotated} loaded drivers without parasitics, "
+              f"{partial} partly annotated, reports in {shown(folder)}")
+        print(f"flat_timing: {mode} {corner}: with the ports, which sign-off judges on the quad with the slice's views: "
+              f"setup {slack['ports_setup']:+.3f} ns, hold {slack['ports_hold']:+.3f} ns")
         if setup < 0:
             failures.append(f"setup {setup:+.3f} ns in {mode} at {corner}")
         if hold < 0:
             failures.append(f"hold {hold:+.3f} ns in {mode} at {corner}")
-        if unannotated is None or unannotated > 0:
-            failures.append(f"{unannotated if unannotated is not None else 'an unknown number of'} loaded drivers have no "
-                            f"parasitics in {mode} at {corner}")
+        if unannotated:
+            failures.append(f"{unannotated} loaded drivers have no parasitics in {mode} at {corner}")
+        if partial:
+            failures.append(f"{partial} drivers are partly annotated in {mode} at {corner}")
     for failure in failures:
         print(f"flat_timing: FAIL: {failure}")
     setup = min(result[0]["setup"][0] for result in results.values())

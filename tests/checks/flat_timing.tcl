@@ -1,4 +1,3 @@
-set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set reports $::env(REPORTS)
 
 # cells, macros and both levels' netlists, linked flat at the top
@@ -11,17 +10,10 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design rae_quad
 
-# The top's SPEF stops at the slices' pins, and each copy of the slice takes the slice's own SPEF under
-# its instance name. The top's SPEF is read again after the SDC, because the timer keeps each net's
-# reduced model from the first arrival that the SDC asks for and a later set_load does not reach it.
-# The slices' SPEFs are read once only: OpenSTA 3.1 adds a second read with -path to the first, which
-# doubles every wire capacitance inside the slices.
-if {$::env(TOP_SPEF) ne ""} {
-  read_spef $::env(TOP_SPEF)
-  foreach slice $slices {
-    read_spef -path $slice $::env(SLICE_SPEF)
-  }
-}
+# The flat SPEF joins each net that crosses a slice's edge into one network. It is read again after the
+# SDC, because the timer keeps each net's reduced model from the first arrival that the SDC asks for and a
+# later set_load does not reach it.
+read_spef $::env(SPEF)
 
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 source $::env(SDC)
@@ -35,16 +27,13 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_operating_conditions -analysis_type on_chip_variation
-if {$::env(TOP_SPEF) ne ""} {
-  read_spef $::env(TOP_SPEF)
-}
+read_spef $::env(SPEF)
 
 # reports
 report_parasitic_annotation -report_unannotated > $reports/annotation.txt
 
-# Nets that cross a slice's edge are listed as partly annotated although the delay calculator joins the
-# two levels' networks at the slice pin, so only drivers without any parasitics count, and of those only
-# the ones with a load.
+# A driver without parasitics counts only if it has a load (unused ports and macro outputs are listed
+# too). Every partly annotated driver counts, because the flat SPEF leaves no net split at a slice's edge.
 proc loaded_unannotated {file} {
   set listing 0
   set found {}
@@ -78,12 +67,24 @@ proc loaded_unannotated {file} {
 }
 set unannotated [loaded_unannotated $reports/annotation.txt]
 puts "FLAT unannotated [llength $unannotated] [lrange $unannotated 0 4]"
+if {[regexp {Found (\d+) partially unannotated} [read [open $reports/annotation.txt]] -> partial]} {
+  puts "FLAT partial $partial"
+}
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $reports/check_setup.txt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/hold_paths.txt
 report_checks -path_delay max -through [get_pins u_slice*/*] -group_path_count 4 -sort_by_slack -digits 1 > $reports/slice_boundary_paths.txt
 
 puts "FLAT instances [llength [get_cells -hierarchical *]]"
+puts "FLAT ports_setup [worst_slack -max]"
+puts "FLAT ports_hold [worst_slack -min]"
+
+# Port budgets refer to the register nearest the mean clock arrival, and that mean moves when the slices'
+# own registers join it, as they do here. Sign-off judges the ports on the quad with the slice's views, so
+# paths from and to ports are reported above and judged only there.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/hold_paths_registers.txt
 puts "FLAT setup [worst_slack -max] [total_negative_slack -max]"
 puts "FLAT hold [worst_slack -min] [total_negative_slack -min]"
 puts "FLAT per_ns [sta::time_sta_ui 1e-9]"
