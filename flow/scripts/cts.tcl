@@ -106,6 +106,61 @@ foreach {iterm root} $memory_clock_pins {
     beside leaf [$best getName]"
   incr index
 }
+# Registers far from their leaf buffer get a buffer of their own. The builder's clusters can take a register
+# 60 um away from the rest of its leaf, and that wire alone slows its clock edge past the 60 ps limit at TT.
+# The new buffer stands among the far registers, fed from the net that feeds their leaf buffer, so their
+# clock arrives with that leaf's.
+set far_sink 50.0
+set far_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set feed [[[$driver getInst] findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $far_sink} {
+      dict lappend far_groups [$feed getName] $iterm
+    }
+  }
+}
+set index 0
+dict for {feed_name iterms} $far_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_far_$index]
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_far_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $feed_name]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $sum_x / [llength $iterms]) + abs($y - $sum_y / [llength $iterms])}]]
+    if {$distance > $far_sink} {
+      error "cts: [[$iterm getInst] getName] stands $distance um from the buffer for far registers of $feed_name"
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "far registers: [llength $iterms] from $feed_name on [$net getName]"
+  incr index
+}
+
 estimate_parasitics -placement
 report_clock_skew
 
