@@ -120,6 +120,50 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0 router, DRC clean
      - 81,276 die, 63.0% of the core rows
 
+   * - 011
+     - 0f11ee9
+     - rae_quad, grid of P1, views of run 009
+     - GDS, sign-off with ``--record``
+     - +5.7 (signoff, func SS)
+     - 0
+     - +7.3 (signoff, FF)
+     - 0
+     - 0 router, DRC clean
+     - 81,276 die; IR 1.45% VDD, 1.17% VSS
+
+   * - 012
+     - 0f8a7aa
+     - rae_quad, far registers' clock buffer
+     - GDS, sign-off
+     - +6.0 (signoff, func SS)
+     - 0
+     - +8.2 (signoff, FF)
+     - 0
+     - 0 router, DRC clean
+     - 81,276 die; clock-pin slew within 60 ps
+
+   * - 013
+     - b085348
+     - rae_quad, the layout of run 012
+     - sign-off
+     - +6.0 (signoff, func SS)
+     - 0
+     - +8.2 (signoff, FF)
+     - 0
+     - 0 router, DRC clean
+     - 81,276 die, 63.1% of the core rows; SIGNOFF PASS
+
+   * - 014
+     - 0f11ee9
+     - both levels, ``make signoff`` in a fresh clone
+     - GDS, sign-off, own checks
+     - +5.7 (signoff); -3.1 flat (own check)
+     - 0
+     - +7.3 (signoff, FF)
+     - 0
+     - 0 router, DRC clean
+     - the layouts of runs 009 and 011
+
 Records
 -------
 
@@ -128,3 +172,4 @@ Records
 * :doc:`002-slice-first-route` takes the slice to GDS and through sign-off (run 005).
 * :doc:`004-quad-first-route` records why the quad's detailed routing stopped (run 006).
 * :doc:`005-route-repair-and-eco` gives the route stage's crash at the top, the ECO stage and the slice's first passing sign-off, the quad's first sign-off run and RTL freeze (runs 007 to 010).
+* :doc:`006-quad-grid-and-flat-timing` gives the quad's power grid, the stitched flat timing, the far clock sinks, ``make signoff`` from a clean checkout and the open flat timing miss (runs 011 to 014).

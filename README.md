@@ -4,28 +4,28 @@ Carrara-RAE is the release-acquire ordering engine of one L2 quad of a two-die G
 
 ![rae_quad after routing](doc/images/rae_quad_final.png)
 
-The picture shows the routed quad top of run 010 (commit 79a00fe): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, and the notch left for the die's L2 crossbar switch (tan). `doc/images/rae_slice_final.png` shows the routed slice: the four macros in one row along the north edge, the merge and compare logic in the two channels and south of the row.
+The picture shows the routed quad top of run 012 (commit 0f8a7aa): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, and the notch left for the die's L2 crossbar switch (tan). `doc/images/rae_slice_final.png` shows the routed slice: the four macros in one row along the north edge, the merge and compare logic in the two channels and south of the row.
 
 ## Status
 
-`rae_slice` is signed off: its whole sign-off run on the build of commit 79a00fe (run 009 in `runs/runs.rst`, with `--record`) gave no failing check but the pending rows of its earlier misses, which were then removed, and `make signoff` in a fresh clone of 79a00fe then gave SIGNOFF PASS with the same figures. Its figures are recorded in `runs/signoff.csv`. `rae_quad` is **not signed off**: its first whole sign-off run (run 010, built by `make signoff` at commit 79a00fe) passed 25 checks, among them setup and hold in both modes at every corner, electrical, routing, DRC, LVS, mutants, coverage and levels, and failed five, three of which are mended and confirmed by runs of those checks alone. Every open item stands in `signoff/pending` with its figure.
+`rae_slice` is signed off: its whole sign-off run on the build of commit 79a00fe (run 009 in `runs/runs.rst`, with `--record`) gave SIGNOFF PASS once the pending rows of its earlier misses were removed, and `make signoff` in fresh clones of 79a00fe and of 0f11ee9 rebuilt it with the same figures. Its figures are recorded in `runs/signoff.csv`. `rae_quad` has SIGNOFF PASS: its sign-off run 013 on the layout of run 012 (commit b085348) passed all 30 checks with an empty pending list, the record check among them (its figures are those of run 011, recorded in `runs/signoff.csv`). It stays **open** on one of the project's own checks: flat timing of the whole quad misses setup at SS by 0.5 ps on the layout of run 013 (3.1 ps on run 014's) on a path that leaves `u_slice2`, whose clock pin the top's tree drives with a 198 ps edge that the slice's Liberty view does not model (see below and `runs/006-quad-grid-and-flat-timing.rst`).
 
-- Closed: the specification and interface, the review table, four Murphi models (`make model`, 16 cases as expected), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, and CI (`bash .ci/run`, 7 steps, passed on commit 62099a2 in a fresh clone with an empty HOME, in about 25 minutes).
-- `make signoff` ran once from a fresh clone of commit 79a00fe: both levels to GDS, sign-off of both, and the own checks. Commits that changed only the pending list, `runs/signoff.csv`, documents and the quad's bump array (up to c35528e) were pulled into the clone before its sign-off runs; no stage input changed. Its last step, the scan shift simulations, rewrote the slice's views from placement and started to rebuild the quad, so it was stopped; the views were restored from the routed slice and the quad's scan simulation was run on the same build. Commit 9a5b797 makes that step keep the routed slice's views.
+- Closed: the specification and interface, the review table, four Murphi models (`make model`, 16 cases as expected), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, and CI (`bash .ci/run`, 8 steps, passed on commit b085348 in a fresh clone with an empty HOME, in about 23 minutes).
+- `make signoff` ran uninterrupted in a fresh clone of commit 0f11ee9 (run 014): both levels from synthesis to GDS, sign-off of both, the own checks and the scan shift simulations. Commits that changed only the own checks' scripts, `Makefile` targets and the pending list (up to f1d3c2d) were merged into the clone while the slice was routing; no stage input changed. It gave SIGNOFF PASS for the slice, SIGNOFF OPEN for the quad (its clock-pin slew and record then stood as pending rows, both since closed by runs 011 to 013), every own check passing but flat timing, and both scan simulations passing. The clock stage changed after that clone (commit 0f8a7aa), so the quad of the present commit was built by `make` in a standing build and not yet from a clean checkout.
 - RTL freeze is declared at commit 31d49eb, whose fix of the acquire queue (review row T1) was the last RTL change. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
-- Open at the quad: the static IR drop (13.2% on VDD, 6.5% on VSS against 1.9%, fed from its 41 bumps) and `runs/signoff.csv`, which has no quad rows. Run 010 also failed crossings, structure and gatesim. The 5,534 crossings are now listed in the quad's configuration by scheme with their reasons (synchronizers, resets, the AXI request and response held behind their toggles, the receive FIFO behind its Gray pointer, and the static `cfg_quad_id`, which sign-off takes on its reason alone), and a run of the crossings check alone passes. For structure and gatesim: the ports that the function leaves constant or unread are now allowed with their reasons (a run of the structure check alone passes), and the quad bench judged the slices' outputs before the power-up reset had acted, which the gate-level runs from random starts showed; the bench now judges them from the edge at which that reset acts, and a run of the design, bench and gatesim checks alone passes (16 of 16 gate-level runs). The project's own checks on the routed quad: the four-state simulation, the targets, the bump array and the scan shift through all 10 chains pass; flat timing of the whole quad fails hold by 64 ps at SS (52 ps at FF) on paths from the slices' `tok_epoch` registers to the join, where the slices' flops are clocked 385 ps and the join's 583 ps after the clock port, so flat timing places the slices' clock pins about 180 ps earlier than the quad's own analysis with the slice's views, for a reason not yet found; the IR split fails with the top's drop; the floorplan check fails on the finished slice because it counts the fill cells into the utilization (97%), a fault of the check at that stage.
+- Open, own check: flat timing of the quad, with both levels' final netlists and one SPEF that joins their parasitics (`tests/checks/spef_stitch.py`), misses setup at SS from `u_slice2/tok_valid_reg` to `u_join.dirty[14]_reg` by 0.5 ps on the layout of run 013 and by 3.1 ps on run 014's (the quad's own analysis gives +32.5 ps on run 014's). Its hold is +7 ps at FF. The top's tree drives `u_slice2/clk_core` from a leaf buffer 128 um away with a 198 ps edge at SS, which slows the slice's own tree by about 35 ps, and the view's clock arcs do not depend on the edge. The planned fix, a buffer beside each slice's clock pin as the register files have, needs a new clock tree and route of the quad. Sign-off's clock-pin slew check leaves the slice's pin out (189 ps at TT against 60 ps for registers), and the SDC sets no clock-path transition limit, so nothing else flags it. The other own checks pass on the layouts of runs 013 and 014: four-state simulation of RTL and netlists, targets, IR split (1.86% VDD, 1.56% VSS of 2.5%), floorplan, bump array, and the scan shift through 2 slice and 10 quad chains.
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way, so nothing fails under it, and the limits are used as locked.
-- Every figure that rests on the macros' typical-only views (all slice timing through the arrays, the register files at the top, macro power) is an estimate.
+- Every figure that rests on the macros' typical-only views (all slice timing through the arrays, the register files at the top, macro power, and the IR drop) is an estimate.
 
 ## Targets and results
 
-Slice figures come from sign-off run 009 (commit 79a00fe); the slice and quad bench, coverage and mutant figures from the CI trial of commit 62099a2. Quad figures come from sign-off run 010, built by `make signoff` at commit 79a00fe and judged at commit c35528e.
+Slice figures come from sign-off run 009 (commit 79a00fe), and quad figures from sign-off run 013 (commit b085348, the layout of run 012). The slice and quad bench, coverage and mutant figures come from the CI trial of commit 62099a2 and agree with runs 009 and 013. Flat timing comes from the project's own check on the layout of run 013. The IR drop and every figure through the macros are estimates.
 
 | target | limit | rae_slice | rae_quad |
 |---|---|---|---|
-| setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +9.2 ps (func), +6.8 ns (shift) | +5.5 ps (func), +6.8 ns (shift) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.2 ps SS, +7.7 ps TT, +7.9 ps FF | +21.4 ps SS, +15.8 ps TT, +9.2 ps FF; flat timing -64 ps (own check) |
-| clock skew, latency, clock-pin slew | signoff's limits | 61 ps, 303 ps, 27 ps | 71 ps, 529 ps, 53 ps |
+| setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +9.2 ps (func), +6.8 ns (shift) | +6.0 ps (func), +6.8 ns (shift); flat timing -0.5 ps (own check, open) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.2 ps SS, +7.7 ps TT, +7.9 ps FF | +15.3 ps SS, +12.9 ps TT, +8.2 ps FF; flat timing +7 ps |
+| clock skew, latency, clock-pin slew | signoff's limits | 61 ps, 303 ps, 27 ps | 80 ps, 527 ps, 43 ps (the slices' own clock pins are not counted; `u_slice2/clk_core` has 189 ps) |
 | `release_idle_cycles` | <= 272 | 261 | |
 | `writeback_cycles_per_line` | <= 1.0 | 1.0 | |
 | `notice_cycles_same_row` | <= 1.0 | 1.0 | |
@@ -33,11 +33,11 @@ Slice figures come from sign-off run 009 (commit 79a00fe); the slice and quad be
 | `ack_token_cycles` | stated: <= 4 | 2 | |
 | `grant_latency_cycles` | <= 8 | | 7 |
 | `token_cycles_per_update` | <= 1.0 | | 1.0 |
-| static IR drop | 0.6% slice + 1.9% top | 0.41% (2.9 mV) | 13.2% VDD, 6.5% VSS (fails) |
+| static IR drop | 0.6% slice + 1.9% top | 0.41% (2.9 mV) | 1.45% VDD (10.1 mV), 1.17% VSS; with the slice 1.86% and 1.56% of 2.5% |
 | utilization, aspect | slice 52%, 1.5:1 | 53.9%, 1.501 | 63.0% of the core rows, slices included; channels 11.976 um |
 | die | | 131.328 x 87.48 um, 11,488.6 um2 | 416.352 x 195.21 um, 81,276 um2 (L with notch) |
-| SLVT share | <= 32% of cells | 5.4% (final) | 4.0% (final) |
-| cells | estimate 28,000 and 18,000 | 18,745 synthesized, 21,214 placed | 19,001 synthesized, 23,608 placed; 86,831 logic cells with the four slices |
+| SLVT share | <= 32% of cells | 5.4% (final) | 3.9% (final) |
+| cells | estimate 28,000 and 18,000 | 18,745 synthesized, 21,214 placed | 19,001 synthesized, 23,644 placed; 86,831 logic cells with the four slices |
 | `fakeram_256x128` instances | none | none | none |
 | line and branch coverage | >= 90% | 99.3%, 99.1% | 99.8%, 99.3% |
 | mutants, all and control | 26 of 30, 14 of 20 | 27, 17 | 26, 17 |
@@ -53,7 +53,7 @@ The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PA
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels, the reference model check, the slice's flow through global placement with its checks, and the early sign-off of both levels |
+| `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels, the reference model check, the slice's flow through global placement with its checks, the SPEF stitcher's test, and the early sign-off of both levels |
 | `make model` | the Murphi models of the protocol and the pipelines (outside CI) |
 | `make reference` | every bench run's port trace judged against the Python reference model (`model/reference/`) |
 | `make place-rae_slice`, `make place-rae_quad` | the flow through placement, one database a stage under `build/<level>/` |
