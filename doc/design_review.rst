@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R11 come from that review and were fixed in the plan. A second review of the fixed plan, by the same method, gave S1 to S6. Their fixes changed the die link, the register clocking, the reset rules and the writeback numbers, and are part of the interface specification. No requirement was eased. T1 was found in the RTL when the Python reference model first judged the benches' port traces, and P1 in the first whole sign-off run of the quad.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R11 come from that review and were fixed in the plan. A second review of the fixed plan, by the same method, gave S1 to S6. Their fixes changed the die link, the register clocking, the reset rules and the writeback numbers, and are part of the interface specification. No requirement was eased. T1 was found in the RTL when the Python reference model first judged the benches' port traces, P1 in the first whole sign-off run of the quad, and P2 in flat timing of the signed-off quad.
 
 The last column names the test or run that covers each case. Slice and quad tests are runs of the slice and quad testbenches (``+test=NAME``), and the models are the Murphi models run by ``make model``.
 
@@ -129,3 +129,8 @@ The last column names the test or run that covers each case. Slice and quad test
      - serious
      - M8 and M9 straps at 6.4 um, M5 and M6 straps of their own over the register files, a 0.27 um halo on the slices' grid, and each bump a 16 um pad over the straps of its net.
      - quad sign-off ``ir``, ``make check-irsplit``
+   * - P2
+     - Flat timing of the quad with joined parasitics. The top's tree drives ``u_slice2/clk_core`` from a leaf buffer 128 um away, with a 198 ps edge at SS. The slice's own tree then runs 35 ps later than its timing view says, because the view's clock arcs do not depend on the edge, and the path from ``u_slice2/tok_valid_reg`` to ``u_join.dirty[14]_reg`` misses setup by 0.5 ps while the quad's own analysis gives it more than 30 ps.
+     - serious
+     - Open. Each slice's clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer, as the register files' clock pins have.
+     - ``make check-flat-timing``

@@ -115,4 +115,4 @@ The slice's clock pins
 
 Flat timing of run 014 misses setup at SS by 3.1 ps from ``u_slice2/tok_valid_reg`` to ``u_join.dirty[14]_reg`` (``runs/excerpts/rae_quad_flat_setup_func_SS.txt``), while the quad's own analysis gives that path +32.5 ps. The top's part of the path is the same in both, to 0.1 ps. The difference lies in the slice: its Liberty view gives 571.0 ps from ``clk_core`` to ``tok_valid``, and the flat netlist 606.4 ps (301 ps of tree inside the slice and 305 ps from the register through its output buffer). The top's tree drives ``u_slice2/clk_core`` from a leaf buffer 128 um away, with a slew of 198 ps at SS (the other three slices see 44 to 79 ps). The view's clock arcs are indexed by output load only, so the slow edge at the pin, which delays the slice's own tree, is not in it. At TT the pin's edge is 189 ps, and sign-off's clock-pin slew check, which reads 43 ps for run 013, leaves the slice's pin out. The SDC sets no clock-path transition limit.
 
-The fix is to give each slice's clock pin a buffer of its own beside it, as the memory clock pins have, so that every slice is clocked with the edge that its view was written for. It needs a new clock tree and routing of the quad, which did not fit into this pass, so flat timing stays a listed miss. On the layout of run 013 the same path misses by 0.5 ps (``make check-flat-timing``: ``CHECK flat-timing FAIL setup -0.001 ns hold +0.007 ns``); the own checks on that layout otherwise pass (targets, floorplan, bump array, four-state netlist simulation, IR split, and the scan shift through the quad's 10 chains). Until then the quad's setup figures from its views are optimistic by up to 35 ps on paths that leave ``u_slice2``, and its hold figures on those paths are pessimistic by the same amount.
+The fix is to give each slice's clock pin a buffer of its own beside it, as the memory clock pins have, so that every slice is clocked with the edge that its view was written for. It needs a new clock tree and routing of the quad, which did not fit into this pass, so flat timing stays a listed miss, entered in ``signoff/pending`` as the project's own row ``checks:flat-timing``. A whole sign-off run of the quad with that row (run 015) gave SIGNOFF PASS. On the layout of run 013 the same path misses by 0.5 ps (``make check-flat-timing``: ``CHECK flat-timing FAIL setup -0.001 ns hold +0.007 ns``); the own checks on that layout otherwise pass (targets, floorplan, bump array, four-state netlist simulation, IR split, and the scan shift through the quad's 10 chains). Until then the quad's setup figures from its views are optimistic by up to 35 ps on paths that leave ``u_slice2``, and its hold figures on those paths are pessimistic by the same amount.

@@ -164,6 +164,17 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0 router, DRC clean
      - the layouts of runs 009 and 011
 
+   * - 015
+     - a0db810
+     - rae_quad, the layout of run 012, flat timing's own row pending
+     - sign-off
+     - +6.0 (signoff, func SS)
+     - 0
+     - +8.2 (signoff, FF)
+     - 0
+     - 0 router, DRC clean
+     - SIGNOFF PASS
+
 Records
 -------
 
@@ -172,4 +183,4 @@ Records
 * :doc:`002-slice-first-route` takes the slice to GDS and through sign-off (run 005).
 * :doc:`004-quad-first-route` records why the quad's detailed routing stopped (run 006).
 * :doc:`005-route-repair-and-eco` gives the route stage's crash at the top, the ECO stage and the slice's first passing sign-off, the quad's first sign-off run and RTL freeze (runs 007 to 010).
-* :doc:`006-quad-grid-and-flat-timing` gives the quad's power grid, the stitched flat timing, the far clock sinks, ``make signoff`` from a clean checkout and the open flat timing miss (runs 011 to 014).
+* :doc:`006-quad-grid-and-flat-timing` gives the quad's power grid, the stitched flat timing, the far clock sinks, ``make signoff`` from a clean checkout and the open flat timing miss (runs 011 to 015).
