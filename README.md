@@ -10,7 +10,7 @@ The picture shows the routed quad top of run 012 (commit 0f8a7aa): the three sli
 
 `rae_slice` is signed off: its whole sign-off run on the build of commit 79a00fe (run 009 in `runs/runs.rst`, with `--record`) gave SIGNOFF PASS once the pending rows of its earlier misses were removed, and `make signoff` in fresh clones of 79a00fe and of 0f11ee9 rebuilt it with the same figures. Its figures are recorded in `runs/signoff.csv`. `rae_quad` has SIGNOFF PASS: its sign-off run 013 on the layout of run 012 (commit b085348) passed all 30 checks with an empty pending list, the record check among them (its figures are those of run 011, recorded in `runs/signoff.csv`). Run 015 repeated it (SIGNOFF PASS, 30 checks) with the project's own row for flat timing in `signoff/pending`. It stays **open** on one of the project's own checks: flat timing of the whole quad misses setup at SS by 0.5 ps on the layout of run 013 (3.1 ps on run 014's) on a path that leaves `u_slice2`, whose clock pin the top's tree drives with a 198 ps edge that the slice's Liberty view does not model (see below and `runs/006-quad-grid-and-flat-timing.rst`).
 
-- Closed: the specification and interface, the review table, four Murphi models (`make model`, 16 cases as expected), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, and CI (`bash .ci/run`, 8 steps, passed on commit b085348 in a fresh clone with an empty HOME, in about 23 minutes).
+- Closed: the specification and interface, the review table, four Murphi models (`make model`, 16 cases as expected), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, and CI (`bash .ci/run`, 8 steps, passed on commit a9891ef in a fresh clone with an empty HOME, in about 23 minutes).
 - `make signoff` ran uninterrupted in a fresh clone of commit 0f11ee9 (run 014): both levels from synthesis to GDS, sign-off of both, the own checks and the scan shift simulations. Commits that changed only the own checks' scripts, `Makefile` targets and the pending list (up to f1d3c2d) were merged into the clone while the slice was routing; no stage input changed. It gave SIGNOFF PASS for the slice, SIGNOFF OPEN for the quad (its clock-pin slew and record then stood as pending rows, both since closed by runs 011 to 013), every own check passing but flat timing, and both scan simulations passing. The clock stage changed after that clone (commit 0f8a7aa), so the quad of the present commit was built by `make` in a standing build and not yet from a clean checkout.
 - RTL freeze is declared at commit 31d49eb, whose fix of the acquire queue (review row T1) was the last RTL change. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
 - Open, own check: flat timing of the quad, with both levels' final netlists and one SPEF that joins their parasitics (`tests/checks/spef_stitch.py`), misses setup at SS from `u_slice2/tok_valid_reg` to `u_join.dirty[14]_reg` by 0.5 ps on the layout of run 013 and by 3.1 ps on run 014's (the quad's own analysis gives +32.5 ps on run 014's). Its hold is +7 ps at FF. The top's tree drives `u_slice2/clk_core` from a leaf buffer 128 um away with a 198 ps edge at SS, which slows the slice's own tree by about 35 ps, and the view's clock arcs do not depend on the edge. The planned fix, a buffer beside each slice's clock pin as the register files have (review row P2), needs a new clock tree and route of the quad. The miss stands in `signoff/pending` as the project's own row `checks:flat-timing`, which sign-off leaves to the project. Sign-off's clock-pin slew check leaves the slice's pin out (189 ps at TT against 60 ps for registers), and the SDC sets no clock-path transition limit, so nothing else flags it. The other own checks pass on the layouts of runs 013 and 014: four-state simulation of RTL and netlists, targets, IR split (1.86% VDD, 1.56% VSS of 2.5%), floorplan, bump array, and the scan shift through 2 slice and 10 quad chains.
