@@ -165,6 +165,7 @@ dict for {feed_name iterms} $far_groups {
 # pin. The builder hangs the slices on leaves up to 128 um away, and the slow edge at the pin delays the
 # slice's own tree, which its timing view leaves out. The tree above stays as the builder balanced it.
 set index 0
+set slice_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $hard_blocks} {
     continue
@@ -181,8 +182,71 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  lappend slice_buffers $buffer $iterm
   puts "slice clock [$inst getName]/clk_core from [$feed getName] through [$buffer getName]"
   incr index
+}
+
+# The slices' registers are clocked with the top's own registers, from whose mean arrival the port budgets
+# count. The slice's own budgets allow 30 ps between the two means, so each pin buffer gets delay buffers in
+# front of it, beside the pin, until its pin arrival and the slice's mean inner insertion delay come within
+# 30 ps of the top's mean.
+if {[llength $slice_buffers]} {
+  set lib_text [read [open [file dirname $out]/rae_slice/abstract/rae_slice_SS.lib]]
+  foreach kind {min max} {
+    if {![regexp "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" $lib_text -> insertion($kind)]} {
+      error "cts: no ${kind}_clock_tree_path in the slice's slow view"
+    }
+  }
+  set inner_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
+  set top_arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {![$master isBlock]} {
+      lappend top_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set pin_target [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals] - $inner_insertion}]
+
+  set delay_index 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set short {}
+    foreach {buffer iterm} $slice_buffers {
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise]
+      if {$arrival < $pin_target - 30} {
+        lappend short $buffer
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach buffer $short {
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_slice_delay_$delay_index]
+      lassign [$buffer getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_slice_delay_$delay_index]
+      $net setSigType CLOCK
+      $input disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      incr delay_index
+    }
+  }
+  if {$round == 12} {
+    error "cts: the slices' clock pins stay short of $pin_target ps"
+  }
+  foreach {buffer iterm} $slice_buffers {
+    set pin [get_pins [[$iterm getInst] getName]/clk_core]
+    puts [format "slice clock %s: arrival %.1f ps for a target of %.1f (top's mean less %.1f inside), transition %.1f ps" \
+      [[$iterm getInst] getName] [get_property $pin arrival_max_rise] $pin_target $inner_insertion \
+      [get_property $pin slew_max_rise]]
+  }
+  puts "slice clock: $delay_index delay buffers"
 }
 
 estimate_parasitics -placement
@@ -197,6 +261,9 @@ estimate_parasitics -placement
 set setup_margin 10
 set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+# With the slices clocked later, the first pass stops (RSZ-0064) with a few input paths into the acquire
+# queue still short; a second pass, from the resized netlist, repairs them (run 018).
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
