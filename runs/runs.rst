@@ -196,14 +196,44 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - no sign-off ran
    * - 018
      - ccba8a6 and a trial clock stage
-     - rae_quad on run 012's placement, delay buffers to within 30 ps of the top's mean, two hold repair passes
-     - detailed route, stopped
-     - +1.1 (clock stage)
+     - rae_quad on run 012's placement, delay buffers to within 30 ps of the top's mean, two hold repair passes (the join before b4bef60)
+     - fill, own flat timing and clock pins
+     - +6.8 (own analysis after fill); +16 flat between registers, -0.8 flat from ``sl2_wn_valid`` into ``u_slice2``
      - 0
-     - +4.0 (clock stage, FF)
+     - +8.7 (own analysis); +10 flat
+     - 0
+     - 0 router
+     - 11 delay buffers
+   * - 019
+     - 45e69a1
+     - both levels, ``make signoff`` in a fresh clone, delay buffers to within 30 ps
+     - see record 008
+     - slice +9.2 (finish); quad -0.6 (clock stage), +11.7 (global route, after repair)
+     - 0
+     - quad +0.9 (clock stage), +0.4 (global route)
+     - 0
+     - quad 8 router violations on M5 and M6 after fourteen iterations, still routing at 12:40 UTC
+     - 8 delay buffers, 81 hold buffers at the clock stage
+   * - 020
+     - d672e92
+     - rae_quad clock stage on run 019's placement, delay buffers to within 10 ps; the same stage in a fresh clone of d672e92, which was stopped in the quad's detailed routing
+     - clock tree
+     - +3.3 (clock stage)
+     - 0
+     - +9.8 (clock stage)
+     - not reached
+     - not reached
+     - 12 delay buffers, 215 hold buffers
+   * - 021
+     - d672e92 with the slice's L2 inputs at ``-min -50``
+     - both levels in a scratch clone
+     - quad detailed route, not finished in time
+     - slice +11.1 (finish); quad -2.8 (clock stage)
+     - 0
+     - slice +10.3 (finish); quad +11.1 (clock stage)
      - 0
      - not reached
-     - 11 delay buffers
+     - 9 delay buffers, 3,215 hold buffers at the quad's clock stage, almost all on scan paths into the join
 
 Records
 -------
@@ -215,3 +245,4 @@ Records
 * :doc:`005-route-repair-and-eco` gives the route stage's crash at the top, the ECO stage and the slice's first passing sign-off, the quad's first sign-off run and RTL freeze (runs 007 to 010).
 * :doc:`006-quad-grid-and-flat-timing` gives the quad's power grid, the stitched flat timing, the far clock sinks, ``make signoff`` from a clean checkout and the open flat timing miss (runs 011 to 015).
 * :doc:`007-slice-clock-entry` gives the slices' clock pin buffers, the views' missing on-chip variation, flat timing of the port paths, the clean run that stopped in routing and the trials of the clock stage (runs 016 to 018).
+* :doc:`008-slice-clock-arrival` gives why a port path into a slice reads about 40 ps worse flat, run 018 routed to flat timing, the clock stage's window, the clean run of commit 45e69a1 and the trial of the slice padding its own inputs (runs 018 to 021).
