@@ -137,5 +137,5 @@ The last column names the test or run that covers each case. Slice and quad test
    * - P3
      - Flat timing with the quad's port budgets (run 016). Every path from a quad input into a slice reads about 40 ps worse flat than in the quad's own analysis (41.5 ps in run 018), because OpenSTA's model writer ignores derates, so the slice's setup and hold arcs lack 5% of its inner clock and data paths: on ``sl2_rel_valid`` in run 016, 26 ps of late derate on the 520 ps inside the slice and 12.6 ps of early derate on the slice's 252 ps clock tree. The builder clocks the slices' registers 60 to 100 ps ahead of the top's mean at SS, and the port budgets count from the top's mean. ``sl2_rel_valid`` into ``u_slice2`` misses setup by 43.6 ps flat.
      - serious
-     - Open. The hold arcs take 25 ps of uncertainty at each slice's clock pin. The clock stage puts ``BUFx4`` delay buffers in front of each pin buffer until the slices' registers lie within a window below the top's mean, and runs hold repair twice. With a 30 ps window (run 018, routed) flat timing missed one port path into ``u_slice2`` by 0.8 ps (``sl2_wn_valid``), and every other part of flat timing passed. That path carries a 102 ps hold buffer that the top's repair put between the port and its input buffer against the slice's view and the pin's 25 ps hold uncertainty, and a later slice clock only makes that pad grow. Commit d672e92 narrows the window to 10 ps; its clock stage is run 020. The next step is for the slice to pad its own short paths: its constraints would take the L2 inputs up to 50 ps before its mean clock (``-min -50``), so that the top needs no hold buffer on a port path into a slice (run 021 started this, and did not reach flat timing).
+     - Open. The hold arcs take 25 ps of uncertainty at each slice's clock pin. The clock stage puts ``BUFx4`` delay buffers in front of each pin buffer until the slices' registers lie within a window below the top's mean, and runs hold repair twice. With a 30 ps window (run 018, routed) flat timing missed one port path into ``u_slice2`` by 0.8 ps (``sl2_wn_valid``), and every other part of flat timing passed. That path carries a 102 ps hold buffer that the top's repair put between the port and its input buffer against the slice's view and the pin's 25 ps hold uncertainty, and a later slice clock only makes that pad grow. On run 019's layout (commit 45e69a1, the same 30 ps window, a new placement) flat timing passes: port paths +5 ps setup and +13 ps hold, between registers +16 ps and +9 ps. Commit d672e92 narrows the window to 10 ps; its clock stage is run 020. The next step is for the slice to pad its own short paths: its constraints would take the L2 inputs up to 50 ps before its mean clock (``-min -50``), so that the top needs no hold buffer on a port path into a slice (run 021 started this, and did not reach flat timing).
      - ``make check-flat-timing``

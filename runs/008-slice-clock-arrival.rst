@@ -40,11 +40,29 @@ The clean run of commit 45e69a1 (run 019)
 - The slice was rebuilt with the figures of run 009 (setup +9.24 ps after the finishing stage), so the second hold repair pass changed nothing there.
 - The quad's clock stage put 8 delay buffers in front of the four pin buffers, with the pins 14 to 25 ps short of their target; it inserted 81 hold buffers and ended at setup -0.6 ps and hold +0.9 ps.
 - Global routing had no overflow. Repair at global route ended at setup +11.7 ps and hold +0.4 ps.
-- Detailed routing went from 10,131 violations to 62 in four iterations, then to 24, 11, 9 and 8, all on M5 and M6 (spacing and shorts). Each late iteration took 5 to 20 minutes. The run was still routing when this record was written.
+- Detailed routing went from 10,131 violations to 62 in four iterations, then to 24, 11, 9, 8 and 3, all on M5 and M6 (spacing and shorts), and to none after about twenty iterations: 3 h 19 min at 6 threads, beside other runs. Each late iteration took 5 to 20 minutes.
+- The ECO stage and the finishing stage left the flow's own analysis at setup +8.1 ps and hold +5.7 ps.
+- ``signoff run`` of the slice: SIGNOFF PASS, with the figures of run 009 (setup +9.2 ps, hold +6.2 ps).
+- ``signoff run`` of the quad: SIGNOFF FAIL. Setup +20.0 ps and hold +1.7 ps; DRC, LVS, IR drop, clocks and every other check passed. Two checks failed:
 
-Flat timing of run 018 makes it likely that this layout misses a port path into a slice by a few picoseconds, since its slices lie as far below the top's mean as run 018's did. The project's own row ``flat-timing`` therefore stands in ``signoff/pending`` again, with run 018's figure.
+  - ``electrical``: ``slew/func`` and ``slew/shift`` at SS, TT and FF, four pins over, worst ``u_join.cleared[0]_reg/SE`` at 0.5878 ns against 0.32. The net is ``net2393``. One ``BUFx24`` in the elbow, at (213, 94) um, drives 46 fF of wire to ``u_slice1/scan_en`` and ``u_slice2/scan_en`` on the slices' south edges and to the four ``u_join.cleared`` registers. The placer put those registers in the 5 um strip between the slices and the die's south edge, at y = 3.3 um. The slew is almost the same at every corner, so it comes from the wire's resistance. The flow's own analysis of the final database shows the same four misses (591.6 ps). The route stage repairs slew against global routing only, and the finishing stage does not report it.
+  - ``record``: the wire length, 143,210 um, is not within 2% of run 013's 147,000 in ``runs/signoff.csv``. It is a new layout, and its figures are not recorded, since it did not pass.
 
-A second clean run, of commit d672e92 (10 ps window), was started at 10:40 UTC and stopped at 11:58 UTC in the quad's first detailed routing iteration, so that run 019 had the machine: at the quad's routing times seen here, it could not have reached sign-off within the working day. Its quad clock stage gave the same figures as the scratch run in the section above, to the picosecond.
+- ``make handoff`` built the hand-off views of both levels, and the quad's LEF check passed on them.
+- Every own check passed: four-state simulation of the RTL and of the netlists, targets, IR split (VDD 1.87%, VSS 1.57%), flat timing, clock pins (worst ``u_slice3/clk_core`` 20.8 ps of 35), floorplan, bump array and LEF. Flat timing read sign-off's netlists and parasitics: ``CHECK flat-timing PASS setup +0.016 ns hold +0.009 ns ports setup +0.005 ns hold +0.013 ns``. A run by hand on the flow's final databases had given the same line 25 minutes earlier. With this placement the 30 ps window was enough, with 5 ps to spare on the port paths.
+- Clock arrival at SS in flat timing: the join's registers 561 to 645 ps (mean 606.6), the slices' token registers at 592.7, 592.0, 590.6 and 597.6 ps, the port budgets' reference register at 563.3 ps.
+- Across each slice's edge, the worst path into the slice reads 44.5 to 44.6 ps worse flat than in the quad's own analysis (+5.4 to +11.0 ps flat), which is the missing derate and edge effects of the first section. The token path out of each slice reads 6.5 to 6.9 ps better flat (+42.9 to +151.0 ps flat); the cause of that difference was not looked into.
+- The scan shift simulations passed: 2 chains of the slice and 10 of the quad.
+- ``make signoff`` ended at 13:48 UTC, after 302 minutes, with exit status 2 from the quad's sign-off.
+
+Both misses stand in ``signoff/pending`` with their reasons. The project's row ``flat-timing`` was taken out, since the latest layout passes it.
+
+A second clean run, of commit d672e92 (10 ps window), was started at 10:40 UTC and stopped at 11:58 UTC in the quad's first detailed routing iteration, so that run 019 had the machine. At the quad's routing times seen here, it could not have reached sign-off within the working day. Its quad clock stage gave the same figures as the scratch run in the section above, to the picosecond.
+
+An ECO that buffers a routed net (run 022)
+------------------------------------------
+
+A trial script took run 019's ECO database and the extracted SPEF of the routed wires at SS and FF. It listed four slew misses, the same four. It then ran ``global_route -start_incremental``, ``repair_design -slew_margin 20 -cap_margin 20``, which inserted 8 buffers in 4 nets and resized 1 instance (with OpenROAD's warning EST-0027 that no estimated parasitics were set), and ``detailed_placement``. It destroyed the wires of the 43 nets whose pins changed or whose cells moved, then ran ``global_route -end_incremental`` and ``detailed_route``. The router stopped after 14 minutes with DRT-1231, a pin without an access point, on the scan-enable pins of ``u_acquire_queue.g_entry[3].limit[3]_reg`` and ``u_acquire_queue.reads_pending[4]_reg``. Whether their nets were among the 43 was not looked at. The script is not part of the flow. The next step is to destroy the wires of those pins' nets too and route again.
 
 The slice pads its own inputs (run 021)
 ---------------------------------------

@@ -207,13 +207,13 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
    * - 019
      - 45e69a1
      - both levels, ``make signoff`` in a fresh clone, delay buffers to within 30 ps
-     - see record 008
-     - slice +9.2 (finish); quad -0.6 (clock stage), +11.7 (global route, after repair)
+     - sign-off of both levels, hand-off views, own checks
+     - slice +9.2 (signoff); quad +20.0 (signoff, func SS); flat +16 between registers, +5 on ports (own check)
      - 0
-     - quad +0.9 (clock stage), +0.4 (global route)
+     - slice +6.2 (signoff); quad +1.7 (signoff); flat +9
      - 0
-     - quad 8 router violations on M5 and M6 after fourteen iterations, still routing at 12:40 UTC
-     - 8 delay buffers, 81 hold buffers at the clock stage
+     - 0 router after twenty iterations (3 h 19 min), DRC clean
+     - slice SIGNOFF PASS; quad SIGNOFF FAIL: slew at four scan-enable pins (588 ps), and the recorded wire length
    * - 020
      - d672e92
      - rae_quad clock stage on run 019's placement, delay buffers to within 10 ps; the same stage in a fresh clone of d672e92, which was stopped in the quad's detailed routing
@@ -234,6 +234,16 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - not reached
      - 9 delay buffers, 3,215 hold buffers at the quad's clock stage, almost all on scan paths into the join
+   * - 022
+     - 45e69a1 and a trial ECO script
+     - rae_quad, run 019's ECO database, buffering for slew on the extracted routed wires
+     - detailed route of the ECO, stopped by DRT-1231
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 835 router violations at 90% of the first pass
+     - 8 buffers in 4 nets, 1 resize, 43 nets rerouted
 
 Records
 -------
@@ -245,4 +255,4 @@ Records
 * :doc:`005-route-repair-and-eco` gives the route stage's crash at the top, the ECO stage and the slice's first passing sign-off, the quad's first sign-off run and RTL freeze (runs 007 to 010).
 * :doc:`006-quad-grid-and-flat-timing` gives the quad's power grid, the stitched flat timing, the far clock sinks, ``make signoff`` from a clean checkout and the open flat timing miss (runs 011 to 015).
 * :doc:`007-slice-clock-entry` gives the slices' clock pin buffers, the views' missing on-chip variation, flat timing of the port paths, the clean run that stopped in routing and the trials of the clock stage (runs 016 to 018).
-* :doc:`008-slice-clock-arrival` gives why a port path into a slice reads about 40 ps worse flat, run 018 routed to flat timing, the clock stage's window, the clean run of commit 45e69a1 and the trial of the slice padding its own inputs (runs 018 to 021).
+* :doc:`008-slice-clock-arrival` gives why a port path into a slice reads about 40 ps worse flat, run 018 routed to flat timing, the clock stage's window, the clean run of commit 45e69a1 with its slew miss, the trial of an ECO that buffers a routed net, and the trial of the slice padding its own inputs (runs 018 to 022).
