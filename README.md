@@ -4,7 +4,7 @@ Carrara-RAE is the release-acquire ordering engine of one L2 quad of a two-die G
 
 ![rae_quad after routing](doc/images/rae_quad_final.png)
 
-The picture shows the routed quad top of run 012 (commit 0f8a7aa): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, and the notch left for the die's L2 crossbar switch (tan). `doc/images/rae_slice_final.png` shows the routed slice: the four macros in one row along the north edge, the merge and compare logic in the two channels and south of the row.
+The picture shows the routed quad top of run 019 (commit 45e69a1, made by `make picture LEVEL=rae_quad STAGE=final` on that run's build): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, and the notch left for the die's L2 crossbar switch (tan). `doc/images/rae_slice_final.png` shows the routed slice: the four macros in one row along the north edge, the merge and compare logic in the two channels and south of the row.
 
 ## Status
 
@@ -90,4 +90,4 @@ The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PA
 | `flow/` | the Yosys and OpenROAD flow, one script a stage, and the kit set-up script |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `tests/` | CI script, scan shift simulation and the project's own sign-off checks |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and short report excerpts in `runs/excerpts/` (the quad's of run 019, written by `runs/excerpt.py` or copied from the named report) |
