@@ -61,7 +61,7 @@ Clocks
 
 Every transfer between ``clk_axi`` and ``clk_core`` passes a request and acknowledge handshake through two-stage synchronizers. The design therefore does not depend on the divider's phase. The uncertainty is 38 ps for setup and 8 ps for hold on every clock. Timing uses a 5% on-chip variation derate, early and late, on cells and nets, and 10% on the macros, whose views are typical only.
 
-Each slice's ``clk_core`` pin is driven by a ``BUFx12`` of its own, placed beside the pin. The slice's timing views are written for a transition of 35 ps at that pin (``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``), because a view's clock arcs do not change with the edge at the clock pin, and the slower edge of a distant driver delays the slice's own tree by up to 35 ps more than the view shows. Every slice's pin must stay at or below that transition at SS, TT and FF in both modes, which ``make check-clock-pins`` measures on the routed quad. The tree builder balances the slices' pins against the top's registers with the inner insertion delay from the slice's view, and the clock stage puts each pin buffer on the leaf net that drove the pin, so the tree above keeps the builder's balance. The builder still clocks the slices' registers 60 to 100 ps ahead of the top's mean at SS (run 016, flat timing), while the quad's port budgets count from the top's mean and the slice's own budgets allow 30 ps between the two. The clock stage therefore puts ``BUFx4`` delay buffers in front of each pin buffer, beside it, until the pin's arrival plus the slice's mean inner insertion delay (the mean of the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``) lies within 10 ps below the top's mean register arrival, on placement parasitics at SS. The slice's own budgets would allow 30 ps, but its views carry none of its inner on-chip variation, so flat timing reads every path into a slice about 40 ps worse than the quad's own analysis (run 018). A second hold repair pass follows, since the first stops with a few input paths into the acquire queue still short (run 018).
+Each slice's ``clk_core`` pin is driven by a ``BUFx12`` of its own, placed beside the pin. The slice's timing views are written for a transition of 35 ps at that pin (``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``), because a view's clock arcs do not change with the edge at the clock pin, and the slower edge of a distant driver delays the slice's own tree by up to 35 ps more than the view shows. Every slice's pin must stay at or below that transition at SS, TT and FF in both modes, which ``make check-clock-pins`` measures on the routed quad. The tree builder balances the slices' pins against the top's registers with the inner insertion delay from the slice's view, and the clock stage puts each pin buffer on the leaf net that drove the pin, so the tree above keeps the builder's balance. The builder still clocks the slices' registers 60 to 100 ps ahead of the top's mean at SS (run 016, flat timing), while the quad's port budgets count from the top's mean and the slice's own budgets allow 30 ps between the two. The clock stage therefore puts ``BUFx4`` delay buffers in front of each pin buffer, beside it, until the pin's arrival plus the slice's mean inner insertion delay (the mean of the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``) lies within 30 ps of the top's mean register arrival, on placement parasitics at SS. A second hold repair pass follows, since the first stops with a few input paths into the acquire queue still short (run 018).
 
 The slice's timing views carry no on-chip variation from inside the slice, because OpenSTA's model writer ignores derates. The quad therefore gives each slice's clock pin a hold uncertainty of 25 ps, which adds 5% of the slice's inner paths (the 290 ps clock path of the slow view's latest register and 50 ps of input path) to the clock's 8 ps. An uncertainty on a pin replaces the clock's, so the pins restate the 38 ps of setup. Setup takes no added margin, because a setup uncertainty of that size (5% of 290 ps and of the 550 ps path from ``rel_valid``, 43 ps) left inputs that the top's hold repair could no longer fit between setup and hold. Setup into the slices is judged by flat timing, where it is open (review row P3).
 

@@ -188,11 +188,9 @@ foreach inst [$block getInsts] {
 }
 
 # The slices' registers are clocked with the top's own registers, from whose mean arrival the port budgets
-# count. The slice's own budgets allow 30 ps between the two means, but the slice's views carry none of its
-# inner on-chip variation, so flat timing reads every path into a slice about 40 ps worse than the quad's own
-# analysis does (run 018: -0.8 ps flat with the slices 11 to 21 ps early). Each pin buffer therefore gets
-# delay buffers in front of it, beside the pin, until its pin arrival and the slice's mean inner insertion
-# delay come within 10 ps below the top's mean.
+# count. The slice's own budgets allow 30 ps between the two means, so each pin buffer gets delay buffers in
+# front of it, beside the pin, until its pin arrival and the slice's mean inner insertion delay come within
+# 30 ps of the top's mean.
 if {[llength $slice_buffers]} {
   set lib_text [read [open [file dirname $out]/rae_slice/abstract/rae_slice_SS.lib]]
   foreach kind {min max} {
@@ -216,7 +214,7 @@ if {[llength $slice_buffers]} {
     set short {}
     foreach {buffer iterm} $slice_buffers {
       set arrival [get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise]
-      if {$arrival < $pin_target - 10} {
+      if {$arrival < $pin_target - 30} {
         lappend short $buffer
       }
     }
