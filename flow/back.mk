@@ -1,5 +1,5 @@
 PYTHON_EXE ?= python3
-ROUTE_THREADS ?= 6
+ROUTE_THREADS ?= 10
 SIGNOFF_THREADS ?= 8
 BACK_STAGES := cts route eco finish gds
 
@@ -28,12 +28,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,$(BUILD)/$(1)/route.log,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.odb $(back_scripts) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
+  flow/scripts/eco_repair.tcl flow/scripts/eco_repair.sh \
   flow/levels/$(1).tcl constraints/$(1).sdc
 	$$(write_stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_openroad,$(1),eco,$(BUILD)/$(1)/eco.log)
 	$$(call run_openroad,$(1),eco_apply,$(BUILD)/$(1)/eco_apply.log)
+	@bash flow/scripts/eco_repair.sh $(1) $(BUILD) $(NUM_THREADS) $(ROUTE_THREADS) $(KIT)
 
 $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/eco.odb $(back_scripts) flow/scripts/finish.tcl \
   flow/levels/$(1).tcl constraints/$(1).sdc

@@ -22,4 +22,4 @@ foreach line [split [string trim [read $list]] "\n"] {
 }
 close $list
 puts "eco_apply: $count swaps"
-write_db $out/eco.odb
+write_db $out/eco_swapped.odb

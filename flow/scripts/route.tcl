@@ -37,7 +37,7 @@ report_worst_slack -min
 report_tns
 
 # detailed route
-set threads [expr {[info exists ::env(ROUTE_THREADS)] ? min($::env(ROUTE_THREADS), 8) : $::env(NUM_THREADS)}]
+set threads [expr {[info exists ::env(ROUTE_THREADS)] ? min($::env(ROUTE_THREADS), 12) : $::env(NUM_THREADS)}]
 set_thread_count $threads
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -droute_end_iter 64 -verbose 1
 
