@@ -13,7 +13,7 @@ rae_quad,power_mw,120.04
 rae_quad,setup_slack_ns,0.005716
 rae_quad,synth_cells,19001
 rae_quad,timed_endpoints,20852
-rae_quad,wire_length_um,147000
+rae_quad,wire_length_um,143206
 rae_slice,bench_ack_token_cycles,2
 rae_slice,bench_notice_cycles_new_row,2
 rae_slice,bench_notice_cycles_same_row,1
