@@ -20,7 +20,7 @@ $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/place.odb $(views_$(1)) $(back_scri
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_openroad,$(1),cts,$(BUILD)/$(1)/cts.log)
 
-$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb $(back_scripts) flow/scripts/route.tcl \
+$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb $(back_scripts) flow/scripts/route.tcl flow/scripts/long_nets.tcl \
   flow/levels/$(1).tcl constraints/$(1).sdc
 	$$(write_stamp)
 

@@ -10,14 +10,16 @@ foreach base {XOR2x1 XOR2x2 XOR2xp5 XNOR2x1 XNOR2x2 XNOR2xp5 HAxp5} {
 
 # The ECO's second part: what a threshold swap cannot mend on the routed database (slew, capacitance and
 # hold), mended by buffers and sizing on the extracted parasitics, with the changed nets routed again.
-# Slew and capacitance are repaired against the Liberty limits less a small margin. Hold is repaired only
-# where the worst path of either corner lies below the target.
+# The stage repairs only what misses: a slew or capacitance over its Liberty limit, or hold under zero at
+# either corner. Each rerouting costs the router about a full pass (record 009), so a level without a miss
+# keeps its routing. Slew and capacitance are then repaired against the limits less 5%, and hold to 3 ps.
 set slew_margin 5
 set cap_margin 5
-set hold_target 3.0
-# a test may raise the target to make the stage repair and route on a database that needs nothing
-if {[info exists ::env(ECO_HOLD_TARGET)]} {
-  set hold_target $::env(ECO_HOLD_TARGET)
+set hold_floor 0.0
+set hold_margin 3.0
+# a test may raise the floor to make the stage repair and route on a database that misses nothing
+if {[info exists ::env(ECO_HOLD_FLOOR)]} {
+  set hold_floor $::env(ECO_HOLD_FLOOR)
 }
 
 # Extraction rewrites the routed wires and drops the router's patches, so the repair reads the parasitics
@@ -45,7 +47,7 @@ time_with $out/eco.spef
 report_state "before"
 set hold_before [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
 set misses [electrical_misses]
-if {$misses == 0 && $hold_before >= $hold_target} {
+if {$misses == 0 && $hold_before >= $hold_floor} {
   puts "eco_repair: nothing to repair"
   write_db $out/eco.odb
   exit 0
@@ -68,8 +70,8 @@ global_route -start_incremental
 if {$misses > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
-if {$hold_before < $hold_target} {
-  repair_timing -hold -hold_margin $hold_target
+if {$hold_before < $hold_floor} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 foreach inst $locked {

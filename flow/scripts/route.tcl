@@ -32,6 +32,25 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
+
+# loads that the resizer leaves over their slew limit get buffers of their own (flow/scripts/long_nets.tcl)
+source flow/scripts/long_nets.tcl
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set added [long_net_buffers $out/route_slew_$round.txt]
+  if {$added} {
+    detailed_placement
+    check_placement -verbose
+  }
+  global_route -end_incremental
+  puts "route: round $round of long-net buffering, $added buffers"
+  if {!$added} {
+    break
+  }
+  global_connect
+  estimate_parasitics -global_routing
+}
+puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the global route's parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
