@@ -244,6 +244,36 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - 835 router violations at 90% of the first pass
      - 8 buffers in 4 nets, 1 resize, 43 nets rerouted
+   * - 023
+     - 8539437
+     - both levels, ``make signoff`` in a fresh clone, the ECO stage's repair on the routed database
+     - slice sign-off (by hand on the run's build); quad in detailed routing when this was written
+     - slice +8.9 (signoff)
+     - 0
+     - slice +7.1 (signoff); the slice's ECO took +0.9 to +11.0 at SS (own analysis)
+     - 0
+     - slice 0 router after its ECO's second attempt (the first stopped on DRT-1231), DRC clean
+     - slice SIGNOFF PASS; 2 hold buffers and 154 rerouted nets in the slice's ECO
+   * - 024
+     - 8539437
+     - rae_slice, run 023's routed database given to the detailed router again, unchanged
+     - one router iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 234 router violations (metal spacing, 88 on M1 and 146 on M2) after one iteration
+     - nothing changed in the database
+   * - 025
+     - 8539437, then 673ccdf's route stage
+     - rae_quad, run 023's clock-tree database through global routing and repair in a scratch clone
+     - global route
+     - +9.7 (global route estimate, 8539437's stage)
+     - 0
+     - +0.3 (global route estimate, 8539437's stage)
+     - 0
+     - not run
+     - scan-enable net at 822 ps untouched by repair_design; long-net buffering: 12 buffers, one repeater input left at 367.5 ps
 
 Records
 -------
@@ -256,3 +286,4 @@ Records
 * :doc:`006-quad-grid-and-flat-timing` gives the quad's power grid, the stitched flat timing, the far clock sinks, ``make signoff`` from a clean checkout and the open flat timing miss (runs 011 to 015).
 * :doc:`007-slice-clock-entry` gives the slices' clock pin buffers, the views' missing on-chip variation, flat timing of the port paths, the clean run that stopped in routing and the trials of the clock stage (runs 016 to 018).
 * :doc:`008-slice-clock-arrival` gives why a port path into a slice reads about 40 ps worse flat, run 018 routed to flat timing, the clock stage's window, the clean run of commit 45e69a1 with its slew miss, the trial of an ECO that buffers a routed net, and the trial of the slice padding its own inputs (runs 018 to 022).
+* :doc:`009-eco-repair` gives the clock stage's window back at 30 ps, the ECO stage's repair on the routed database, the router reading its own routing as violations, why the route stage left the scan-enable net and the long-net buffering, and the clean run of commit 8539437 (runs 023 to 025).

@@ -8,34 +8,41 @@ The picture shows the routed quad top of run 019 (commit 45e69a1, made by `make 
 
 ## Status
 
-`rae_slice` is signed off (SIGNOFF PASS in run 009, commit 79a00fe, and in the fresh clone of run 014; runs 017 and 019 rebuilt it with the same figures). `rae_quad` passed sign-off in runs 013 and 015 (commit b085348 and a0db810, the layout of run 012) and failed it in run 019 (commit 45e69a1, see below), so the design is **not signed off as a whole**: one uninterrupted `make signoff` from a clean checkout has not yet passed at both levels with every own check, and flat timing of the quad is open.
+The design is **not signed off as a whole**: one uninterrupted `make signoff` from a clean checkout has not yet passed at both levels with every own check, and release 1.0 is not declared. `rae_slice` passes sign-off (SIGNOFF PASS in run 009, commit 79a00fe, and on run 023's slice, commit 8539437). `rae_quad` passed sign-off in runs 013 and 015 (commits b085348 and a0db810, the layout of run 012), failed it in run 019 (commit 45e69a1) on slew at four scan-enable pins, and has not been judged since.
 
-- Closed: the specification and interface, the review table, four Murphi models (`make model`), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database (it swaps threshold flavours only), scan replacement and stitching with a shift simulation through every chain, and CI.
-- RTL freeze was declared at commit 31d49eb. The one change since (commit b4bef60, the join) names the flat timing report as its reason.
-- Since run 015 the clock stage gives each slice's `clk_core` pin a `BUFx12` beside it, the slice's timing views are written for a 35 ps edge at that pin, and `make check-clock-pins` holds the slices' and register files' clock pins to their limits (review row P2). In run 016 the slices' pins saw 20 to 24 ps at SS, and the token paths out of the slices agree with flat timing to 3.4 ps (+75 to +150 ps flat).
-- The join's lowest-stream search is a four-step prefix OR instead of a chain of 15 stages (commit b4bef60), named after the flat path through it. Bench, coverage and mutants pass on it in sign-off's function checks (26 of 30 and 17 of 20 mutants, as before); equivalence and the RTL match passed on it in run 019's sign-off of the quad.
-- `make signoff` from a fresh clone of commit 45e69a1 (run 019) ran uninterrupted to the end in 302 minutes. Every own check and both scan shift simulations passed. The slice gave SIGNOFF PASS with run 009's figures. The quad gave **SIGNOFF FAIL** with setup +20.0 ps, hold +1.7 ps, and DRC, LVS, IR drop and clocks passing. Two checks failed. `electrical`: four scan-enable pins `u_join.cleared[0..3]_reg/SE` see 588 ps against 320, on one 46 fF net that a `BUFx24` in the elbow drives to two slices' south pins and to four registers that the placer put in the 5 um strip south of the slices. `record`: the new layout's wire length is 3% under run 013's recorded figure. Both stand in `signoff/pending`. The ECO stage swaps thresholds only. A trial that buffers the routed net (run 022) mended the four pins, then stopped in rerouting on DRT-1231, a pin without an access point, so it is not in the flow. The quad's detailed routing took 3 h 19 min and twenty iterations to reach zero violations, against eleven iterations in run 012. The late violations were all on M5 and M6, and their cause has not been found.
-- Review row P3 (own check): every port path into a slice reads about 40 ps worse flat than through the slice's view, because OpenSTA's model writer ignores derates. The clock stage therefore puts `BUFx4` delay buffers in front of each slice's pin buffer until the slices' registers lie within a window below the top's mean, and it runs hold repair twice.
-  - With a 30 ps window, flat timing passes on run 019's layout: setup +16 ps, hold +9 ps, port paths +5 ps setup and +13 ps hold. That is `make signoff`'s own check on sign-off's netlists and parasitics.
-  - On run 018's (run 012's placement), one port path misses by 0.8 ps. That path is `sl2_wn_valid` into `u_slice2`, through a 102 ps hold buffer that the top's repair put on the port.
-  - The row `flat-timing` was therefore taken out of `signoff/pending`, but the margin is thin.
-  - Commit d672e92 narrows the window to 10 ps (run 020, clock stage only, not yet routed). The figures of run 019 come from commit 45e69a1, before that change.
-  - A trial of the slice padding its own short input paths (`-min -50` on its L2 inputs, run 021) has not reached flat timing.
+- Closed: the specification and interface, the review table, four Murphi models (`make model`), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, the hand-off views, and CI.
+- RTL freeze was declared at commit 31d49eb. The one change since (commit b4bef60, the join) names the flat timing report as its reason. Bench, coverage and mutants pass on it (26 of 30 and 17 of 20 mutants, as before), and equivalence and the RTL match passed on it in run 019's sign-off of the quad.
+- The clock stage gives each slice's `clk_core` pin a `BUFx12` beside it, the slice's timing views are written for a 35 ps edge at that pin, and `make check-clock-pins` holds the slices' and register files' clock pins to their limits (review row P2). It then puts `BUFx4` delay buffers in front of each pin buffer until the slices' registers lie within 30 ps below the top's mean clock arrival (review row P3). Commit 2c0a22a returned that window from 10 to 30 ps: at 30 ps, run 019 passed flat timing on its routed layout (setup +16 ps between registers, +5 ps on the port paths into the slices, hold +9 and +13 ps), while the 10 ps window was only judged at the clock stage.
+- Run 019 (`make signoff` from a fresh clone of 45e69a1, 302 minutes): every own check and both scan shift simulations passed, the slice passed sign-off, and the quad failed on `electrical` (four pins `u_join.cleared[0..3]_reg/SE` at 588 ps against 320) and on `record` (wire length). Records 008 and 009 give the diagnosis.
+- The ECO stage (plan, section Sign-off) now repairs on the routed database what a threshold swap cannot: slew and capacitance over their limits with `repair_design`, and hold under zero with hold buffers, followed by incremental rerouting with retries on pins that lose their access (DRT-1231). In run 023 it mended the slice's hold on the routed database (2 buffers, +0.9 to +11.0 ps at SS in the flow's analysis), on its second attempt. Rerouting a routed database costs the router about a full pass: given its own finished routing and no change, the router counted 234 spacing violations after one iteration (run 024).
+- The cause of run 019's slew miss: the resizer judges load slew with its own wire model and left the net alone, while timing on the global route's parasitics read 822 ps. Commit 673ccdf buffers such nets in the route stage (`flow/scripts/long_nets.tcl`). At global route on run 023's quad it inserted 12 buffers and left one repeater input at 368 ps, since the slices leave no rows for repeaters on the 90 um between the elbow and the south strip. It has not yet been through a detailed route.
+- Run 023, `make signoff` from a fresh clone of commit 8539437 (started 14:06 UTC), was still in the quad's detailed routing when these figures were written, so it has no quad result. Its slice passed sign-off (setup +8.9 ps, hold +7.1 ps, run by hand on that build beside the run).
 - Hand-off: `make handoff` (and `make signoff`) writes each level's GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and the SDC of both modes into `build/handoff/<level>/`. The slice's views there are the ones the quad is built with. The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L. The SDCs source the sign-off helper `/opt/signoff/sdc.tcl` for the port budgets' reference register, and the kit has one extraction corner, so one SPEF is written a level.
-- CI (`bash .ci/run`, 9 steps) passed on commit 7b61617 in a fresh clone with an empty HOME, in about 24 minutes.
-- Every testbench run now exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
+- CI (`bash .ci/run`, 9 steps) passed on commit 8539437 in a fresh clone with an empty HOME, in 25 minutes.
+- Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2).
 - Every figure that rests on the macros' typical-only views (all slice timing through the arrays, the register files at the top, macro power, and the IR drop) is an estimate.
-- Not done: the ECO stage does not yet buffer or size on the routed database (run 022 is a trial); release 1.0 is not declared. `signoff run signoff/rae_slice.toml --release` passed (SIGNOFF PASS) on run 009's slice layout at commit 45e69a1; at the quad it has not been run, since no layout of the present RTL has passed sign-off.
+- Open: a clean `make signoff` of the present flow with SIGNOFF PASS at both levels, the quad's figures recorded from it, and release 1.0. `signoff run signoff/rae_slice.toml --release` passed on run 009's slice layout at commit 45e69a1; at the quad it has not been run.
+
+## Deliverables
+
+What the quad hands to chip integration, all from this repository or built by `make signoff` from it:
+
+- RTL: `rtl/common/`, `rtl/slice/` and `rtl/quad/`, with the macros' simulation models in `sim/`.
+- Testbenches: `tb/`, with the Python reference model in `model/reference/` and the Murphi models in `model/`.
+- Constraints by mode: `constraints/<level>.sdc` (`func`) and `constraints/<level>_shift.sdc` (`shift`) for both levels.
+- The flow and ECO scripts: `flow/` (one script a stage in `flow/scripts/`, the ECO stage in `eco.tcl`, `eco_apply.tcl`, `eco_repair.tcl` and `eco_repair.sh`), and the kit set-up script `flow/kit/setup.sh`, which builds the run-time copy of the ASAP7 views under `build/kit/`.
+- Built by make and not committed: each level's routed database (`build/<level>/final.odb`), and under `build/handoff/<level>/` its GDS, LEF abstract, Liberty at SS, TT and FF, Verilog netlist with and without physical cells, SPEF and the SDC of both modes.
+- Integration notes: `doc/integration.rst`.
 
 ## Targets and results
 
-Slice figures come from sign-off run 009 (commit 79a00fe), and quad figures from sign-off run 013 (commit b085348, the layout of run 012). The slice and quad bench, coverage and mutant figures come from the CI trial of commit 62099a2 and agree with runs 009 and 013. Flat timing comes from the project's own check on the layout of run 013 and, where marked, of runs 016 and 018 (the clock stages of commits 7b61617 and 45e69a1 on run 012's placement). The IR drop and every figure through the macros are estimates.
+Slice figures come from sign-off run 009 (commit 79a00fe), and where marked from run 023 (commit 8539437, the slice with the ECO stage's hold repair), and quad figures from sign-off run 013 (commit b085348, the layout of run 012). The slice and quad bench, coverage and mutant figures come from the CI trial of commit 62099a2 and agree with runs 009 and 013. Flat timing comes from the project's own check on the layout of run 013 and, where marked, of runs 016 and 018 (the clock stages of commits 7b61617 and 45e69a1 on run 012's placement). The IR drop and every figure through the macros are estimates.
 
 | target | limit | rae_slice | rae_quad |
 |---|---|---|---|
-| setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +9.2 ps (func), +6.8 ns (shift) | +6.0 ps (func), +6.8 ns (shift); run 019: +20.0 ps (func); flat timing between registers -0.5 ps on run 013, +16 ps on runs 016 and 018; flat port paths into the slices -43.6 ps on run 016, -0.8 ps on run 018, +5 ps on run 019 (own check) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.2 ps SS, +7.7 ps TT, +7.9 ps FF | +15.3 ps SS, +12.9 ps TT, +8.2 ps FF; run 019: +1.7 ps; flat timing +7 ps on run 013, +10 ps on run 018, +9 ps on run 019 |
+| setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +9.2 ps (func), +6.8 ns (shift); run 023: +8.9 ps | +6.0 ps (func), +6.8 ns (shift); run 019: +20.0 ps (func); flat timing between registers -0.5 ps on run 013, +16 ps on runs 016 and 018; flat port paths into the slices -43.6 ps on run 016, -0.8 ps on run 018, +5 ps on run 019 (own check) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.2 ps SS, +7.7 ps TT, +7.9 ps FF; run 023: +7.1 ps | +15.3 ps SS, +12.9 ps TT, +8.2 ps FF; run 019: +1.7 ps; flat timing +7 ps on run 013, +10 ps on run 018, +9 ps on run 019 |
 | clock skew, latency, clock-pin slew | signoff's limits | 61 ps, 303 ps, 27 ps | 80 ps, 527 ps, 43 ps (the slices' own clock pins are not counted; `u_slice2/clk_core` has 189 ps on run 013, the slices' pins 20 to 24 ps at SS on run 016, at most 20.8 ps on run 018) |
 | `release_idle_cycles` | <= 272 | 261 | |
 | `writeback_cycles_per_line` | <= 1.0 | 1.0 | |
