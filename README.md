@@ -18,7 +18,7 @@ The design is **not signed off as a whole**: one uninterrupted `make signoff` fr
 - The cause of run 019's slew miss: the resizer judges load slew with its own wire model and left the net alone, while timing on the global route's parasitics read 822 ps. Commit 673ccdf buffers such nets in the route stage (`flow/scripts/long_nets.tcl`). At global route on run 023's quad it inserted 12 buffers and left one repeater input at 368 ps, since the slices leave no rows for repeaters on the 90 um between the elbow and the south strip. It has not yet been through a detailed route.
 - Run 023, `make signoff` from a fresh clone of commit 8539437 (started 14:06 UTC), was still in the quad's detailed routing when these figures were written, so it has no quad result. Its slice passed sign-off (setup +8.9 ps, hold +7.1 ps, run by hand on that build beside the run).
 - Hand-off: `make handoff` (and `make signoff`) writes each level's GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and the SDC of both modes into `build/handoff/<level>/`. The slice's views there are the ones the quad is built with. The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L. The SDCs source the sign-off helper `/opt/signoff/sdc.tcl` for the port budgets' reference register, and the kit has one extraction corner, so one SPEF is written a level.
-- CI (`bash .ci/run`, 9 steps) passed on commit 8539437 in a fresh clone with an empty HOME, in 25 minutes.
+- CI (`bash .ci/run`, 9 steps) passed in a fresh clone with an empty HOME on commits 8539437 (25 minutes) and 673ccdf (23 minutes), the last commit that changes the flow.
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2).
 - Every figure that rests on the macros' typical-only views (all slice timing through the arrays, the register files at the top, macro power, and the IR drop) is an estimate.
