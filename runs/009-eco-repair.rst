@@ -45,3 +45,10 @@ The clean run of commit 8539437 (run 023)
 - ``signoff run signoff/rae_slice.toml`` on that build, started by hand beside the run (the run's own sign-off of the slice comes after the quad's GDS): SIGNOFF PASS, setup +8.9 ps, hold +7.1 ps, wire 136,420 um, record within 2%.
 - The quad's clock stage ended at 15:47 UTC, 101 minutes into the run (the slice's ECO took 42 of them). Detailed routing at 10 threads went 10,618, 1,636, 1,242, 159, 122, 117, 108 and 96 violations in its first eight iterations (16, 23, 16, 10, 5, 4, 3 and 4 minutes). From there it alternated between stubborn-tile iterations (14 to 17 minutes each), which took 96 to 70 and 70 to 50, and guides-tile iterations, which ran on one thread for 8 to 10 minutes and removed none. The violations left were metal spacing and shorts on M6 (27 and 29 of 70), a few cut-spacing violations on V5 and V6 and end-of-line keep-outs on M7. Where they lie was not found, since the router writes its report only at the end.
 - At 18:16 UTC, with 50 violations left in the 13th iteration, the run had reached neither the quad's ECO stage nor its sign-off, and it was still in detailed routing when this record was written. Run 023 therefore gives no quad verdict and is not the clean pass. At the pace above, a clean run of this flow takes about five hours before its sign-off figures can be recorded.
+
+Where the quad's router spends its last iterations (run 026)
+------------------------------------------------------------
+
+Run 025's database with the long-net buffers of commit 673ccdf was given to the detailed router in a scratch clone at 5 threads, with a violation report after every iteration, and stopped after two iterations (10,716 and 1,713 violations), since it could not end in the time left. Of the 1,713, 160 lay on M5 to M7 and their vias, and every one of those lay between x = 170 and 190 um and y = 100 and 130 um: over and beside the replay buffer's register file ``u_die_link.u_replay_buffer.u_macro`` (``fakeregfile_128x64`` at 178.3 to 186.6 um by 104.6 to 138.2 um). They were 98 spacing and short violations on M6, 22 on M7 and 15 cut-spacing violations on V5 and V6, nearly all between signal nets, most of them the root nets of the acquire queue's gated clocks (``clknet_0_u_acquire_queue.g_entry[N].entry_clock``), which carry the clock tree's double spacing. The register file's own M5 and M6 straps, at a pitch of 2.16 um, leave little M6 over it. Run 023's router ended its first eight iterations with the same mix (M6 spacing and shorts, V5 and V6 cut spacing, M7 end-of-line keep-outs), and run 019's late violations were all on M5 and M6. That run 023's last violations lie at the same file is likely but was not seen, since the router writes no report before its end.
+
+A trial of the cause (run 027) put a routing obstruction on M6 over both register files of the quad before the route stage's global routing, on run 023's clock-tree database in the scratch clone, and ran the stage to the end of its global-route repair. Global routing had no overflow, and M6's demand fell from about 8,500 to 3,093 and M7's rose to 200. Timing on the global route's parasitics got worse: before the stage's repair, setup -40.7 ps and hold -31.9 ps (-22.3 and -3.6 without the obstruction, run 025), and after it setup -4.8 ps and hold -2.9 ps (+9.7 and +0.3 without). The hold misses were on scan paths into the acquire queue, whose gated clocks' root nets now went round the files, so the obstruction moved the clock tree's arrivals as well. The obstruction is therefore not in the flow. The remedy still open is to keep the gated clocks' root nets, or the register file's M6 straps, out of each other's way without lengthening the paths around the file, judged by a detailed route.

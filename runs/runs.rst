@@ -274,6 +274,26 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - not run
      - scan-enable net at 822 ps untouched by repair_design; long-net buffering: 12 buffers, one repeater input left at 367.5 ps
+   * - 026
+     - 673ccdf
+     - rae_quad, run 025's global route with the long-net buffers, detailed routing in a scratch clone at 5 threads with a violation report after each iteration
+     - detailed route, stopped after two iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 10,716 and 1,713 router violations; all 160 on M5 to M7 and their vias over or beside the replay buffer's register file
+     - the quad's routing hotspot located
+   * - 027
+     - 673ccdf with a trial M6 obstruction over the register files
+     - rae_quad, run 023's clock-tree database through global routing and repair in a scratch clone
+     - global route
+     - -4.8 (global route estimate)
+     - 0
+     - -2.9 (global route estimate)
+     - 0
+     - not run
+     - not adopted: gated clock roots went round the files and hold fell to -31.9 ps before repair
 
 Records
 -------
@@ -286,4 +306,4 @@ Records
 * :doc:`006-quad-grid-and-flat-timing` gives the quad's power grid, the stitched flat timing, the far clock sinks, ``make signoff`` from a clean checkout and the open flat timing miss (runs 011 to 015).
 * :doc:`007-slice-clock-entry` gives the slices' clock pin buffers, the views' missing on-chip variation, flat timing of the port paths, the clean run that stopped in routing and the trials of the clock stage (runs 016 to 018).
 * :doc:`008-slice-clock-arrival` gives why a port path into a slice reads about 40 ps worse flat, run 018 routed to flat timing, the clock stage's window, the clean run of commit 45e69a1 with its slew miss, the trial of an ECO that buffers a routed net, and the trial of the slice padding its own inputs (runs 018 to 022).
-* :doc:`009-eco-repair` gives the clock stage's window back at 30 ps, the ECO stage's repair on the routed database, the router reading its own routing as violations, why the route stage left the scan-enable net and the long-net buffering, and the clean run of commit 8539437 (runs 023 to 025).
+* :doc:`009-eco-repair` gives the clock stage's window back at 30 ps, the ECO stage's repair on the routed database, the router reading its own routing as violations, why the route stage left the scan-enable net and the long-net buffering, the clean run of commit 8539437, and the quad's routing hotspot at the replay buffer's register file (runs 023 to 027).
