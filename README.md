@@ -22,7 +22,8 @@ The design is **not signed off as a whole**: one uninterrupted `make signoff` fr
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2).
 - Every figure that rests on the macros' typical-only views (all slice timing through the arrays, the register files at the top, macro power, and the IR drop) is an estimate.
-- Open: a clean `make signoff` of the present flow with SIGNOFF PASS at both levels, the quad's figures recorded from it, and release 1.0. `signoff run signoff/rae_slice.toml --release` passed on run 009's slice layout at commit 45e69a1; at the quad it has not been run.
+- The quad's detailed routing is the long pole of `make signoff`: in run 023 the first eight iterations took 81 minutes at 10 threads, and the last hundred violations took the router over 100 more without ending. Every M5 to M7 violation after two iterations lies over or beside the replay buffer's register file, where the gated clocks' root nets with double spacing meet the file's own M6 straps (run 026). An M6 obstruction over the files cost 28 ps of hold at global route and is not in the flow (run 027).
+- Open: a clean `make signoff` of the present flow with SIGNOFF PASS at both levels, the quad's figures recorded from it, and release 1.0; a cure for the routing hotspot at the replay buffer's register file; whether the long-net buffering clears run 019's slew miss after detailed routing. `signoff run signoff/rae_slice.toml --release` passed on run 009's slice layout at commit 45e69a1; at the quad it has not been run.
 
 ## Deliverables
 
