@@ -44,7 +44,7 @@ The clean run of commit 8539437 (run 023)
 - The slice's ECO stage: the threshold swaps (11) took setup from +0.2 to +9.2 ps at SS; hold stood at +0.9 ps at SS and +5.3 ps at FF in the flow's analysis, with no slew or capacitance miss, so the repair ran for hold. ``repair_timing -hold`` found 3 endpoints and inserted 2 hold buffers; 72 cells were new, moved or beside them, and 153 nets were routed again. The first attempt stopped in the router's third iteration (854, 279 violations before) with DRT-1231 on ``u_array_port.forward_dirty[102]_reg/D``. The second attempt, with that pin's net routed again too, went 854, 273, 249, 5, 2 and reached zero violations. Afterwards the flow's analysis read setup +8.9 ps, hold +11.0 ps at SS and +7.2 ps at FF, with no slew or capacitance miss. The stage took about 40 minutes.
 - ``signoff run signoff/rae_slice.toml`` on that build, started by hand beside the run (the run's own sign-off of the slice comes after the quad's GDS): SIGNOFF PASS, setup +8.9 ps, hold +7.1 ps, wire 136,420 um, record within 2%.
 - The quad's clock stage ended at 15:47 UTC, 101 minutes into the run (the slice's ECO took 42 of them). Detailed routing at 10 threads went 10,618, 1,636, 1,242, 159, 122, 117, 108 and 96 violations in its first eight iterations (16, 23, 16, 10, 5, 4, 3 and 4 minutes). From there it alternated between stubborn-tile iterations (14 to 17 minutes each), which took 96 to 70 and 70 to 50, and guides-tile iterations, which ran on one thread for 8 to 10 minutes and removed none. The violations left were metal spacing and shorts on M6 (27 and 29 of 70), a few cut-spacing violations on V5 and V6 and end-of-line keep-outs on M7. Where they lie was not found, since the router writes its report only at the end.
-- At 18:16 UTC, with 50 violations left in the 13th iteration, the run had reached neither the quad's ECO stage nor its sign-off, and it was still in detailed routing when this record was written. Run 023 therefore gives no quad verdict and is not the clean pass. At the pace above, a clean run of this flow takes about five hours before its sign-off figures can be recorded.
+- Iterations 13 to 19 then gave 40, 40, 40, 38, 57, 45 and 43. The run was stopped at 19:11 UTC in the quad's 21st routing iteration, with 43 violations left after 3 h 24 min of detailed routing, so that its results could be written down. It reached neither the quad's ECO stage nor its sign-off. Run 023 therefore gives no quad verdict and is not the clean pass.
 
 Where the quad's router spends its last iterations (run 026)
 ------------------------------------------------------------

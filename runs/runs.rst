@@ -247,7 +247,7 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
    * - 023
      - 8539437
      - both levels, ``make signoff`` in a fresh clone, the ECO stage's repair on the routed database
-     - slice sign-off (by hand on the run's build); quad in detailed routing when this was written
+     - slice sign-off (by hand on the run's build); quad stopped in detailed routing (21st iteration, 43 violations)
      - slice +8.9 (signoff)
      - 0
      - slice +7.1 (signoff); the slice's ECO took +0.9 to +11.0 at SS (own analysis)

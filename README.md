@@ -16,13 +16,13 @@ The design is **not signed off as a whole**: one uninterrupted `make signoff` fr
 - Run 019 (`make signoff` from a fresh clone of 45e69a1, 302 minutes): every own check and both scan shift simulations passed, the slice passed sign-off, and the quad failed on `electrical` (four pins `u_join.cleared[0..3]_reg/SE` at 588 ps against 320) and on `record` (wire length). Records 008 and 009 give the diagnosis.
 - The ECO stage (plan, section Sign-off) now repairs on the routed database what a threshold swap cannot: slew and capacitance over their limits with `repair_design`, and hold under zero with hold buffers, followed by incremental rerouting with retries on pins that lose their access (DRT-1231). In run 023 it mended the slice's hold on the routed database (2 buffers, +0.9 to +11.0 ps at SS in the flow's analysis), on its second attempt. Rerouting a routed database costs the router about a full pass: given its own finished routing and no change, the router counted 234 spacing violations after one iteration (run 024).
 - The cause of run 019's slew miss: the resizer judges load slew with its own wire model and left the net alone, while timing on the global route's parasitics read 822 ps. Commit 673ccdf buffers such nets in the route stage (`flow/scripts/long_nets.tcl`). At global route on run 023's quad it inserted 12 buffers and left one repeater input at 368 ps, since the slices leave no rows for repeaters on the 90 um between the elbow and the south strip. It has not yet been through a detailed route.
-- Run 023, `make signoff` from a fresh clone of commit 8539437 (started 14:06 UTC), was still in the quad's detailed routing when these figures were written, so it has no quad result. Its slice passed sign-off (setup +8.9 ps, hold +7.1 ps, run by hand on that build beside the run).
+- Run 023, `make signoff` from a fresh clone of commit 8539437 (started 14:06 UTC), was stopped at 19:11 UTC in the quad's detailed routing (21st iteration, 43 violations left after 3 h 24 min), so it has no quad result. Its slice passed sign-off (setup +8.9 ps, hold +7.1 ps, run by hand on that build beside the run).
 - Hand-off: `make handoff` (and `make signoff`) writes each level's GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and the SDC of both modes into `build/handoff/<level>/`. The slice's views there are the ones the quad is built with. The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L. The SDCs source the sign-off helper `/opt/signoff/sdc.tcl` for the port budgets' reference register, and the kit has one extraction corner, so one SPEF is written a level.
 - CI (`bash .ci/run`, 9 steps) passed in a fresh clone with an empty HOME on commits 8539437 (25 minutes) and 673ccdf (23 minutes), the last commit that changes the flow.
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2).
 - Every figure that rests on the macros' typical-only views (all slice timing through the arrays, the register files at the top, macro power, and the IR drop) is an estimate.
-- The quad's detailed routing is the long pole of `make signoff`: in run 023 the first eight iterations took 81 minutes at 10 threads, and the last hundred violations took the router over 100 more without ending. Every M5 to M7 violation after two iterations lies over or beside the replay buffer's register file, where the gated clocks' root nets with double spacing meet the file's own M6 straps (run 026). An M6 obstruction over the files cost 28 ps of hold at global route and is not in the flow (run 027).
+- The quad's detailed routing is the long pole of `make signoff`: in run 023 the first eight iterations took 81 minutes at 10 threads, and the next thirteen took the last hundred violations only to 43 in two more hours. Every M5 to M7 violation after two iterations lies over or beside the replay buffer's register file, where the gated clocks' root nets with double spacing meet the file's own M6 straps (run 026). An M6 obstruction over the files cost 28 ps of hold at global route and is not in the flow (run 027).
 - Open: a clean `make signoff` of the present flow with SIGNOFF PASS at both levels, the quad's figures recorded from it, and release 1.0; a cure for the routing hotspot at the replay buffer's register file; whether the long-net buffering clears run 019's slew miss after detailed routing. `signoff run signoff/rae_slice.toml --release` passed on run 009's slice layout at commit 45e69a1; at the quad it has not been run.
 
 ## Deliverables
