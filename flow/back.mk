@@ -72,16 +72,20 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call back_rules,$(level))))
 $(BACK_STAGES): %: %-$(LEVEL)
 .PHONY: $(BACK_STAGES)
 
-# Both levels to GDS, the quad on views of the routed slice, then sign-off of each level. Both runs go
-# ahead when the first fails, so one pass shows every level's misses.
+# Both levels to GDS, the quad on views of the routed slice, then sign-off of each level. The slice's
+# sign-off runs beside the quad's flow, on SLICE_SIGNOFF_THREADS so that both fit the machine, and its
+# output is shown once it ends. Every part goes ahead when another fails, so one pass shows every miss.
+SLICE_SIGNOFF_THREADS ?= 4
 .PHONY: signoff-flow signoff-rae_slice signoff-rae_quad
 signoff-flow:
 	$(MAKE) ABSTRACT_FROM=final gds-rae_slice
-	$(MAKE) ABSTRACT_FROM=final gds-rae_quad
-	@status=0; \
-	for level in $(FLOW_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/rae_slice.toml -j $(SLICE_SIGNOFF_THREADS) --out $(BUILD)/signoff/rae_slice \
+	  > $(BUILD)/signoff/rae_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) ABSTRACT_FROM=final gds-rae_quad || status=1; \
+	wait $$slice || status=1; \
+	cat $(BUILD)/signoff/rae_slice.log; \
+	signoff run signoff/rae_quad.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rae_quad || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(FLOW_LEVELS)): signoff-%:

@@ -30,6 +30,13 @@ set slice_grid_halo 0.27
 set bump_pitch 40.0
 set bump_pad 16.0
 
+# clock tree
+# The tree's root nets get no double spacing at the quad. With it, the acquire queue's gated-clock root
+# nets and the replay buffer's register file with its M6 straps left 38 to 57 M6 and via violations that
+# detailed routing did not remove in 13 further iterations (runs 023 and 026). The builder's wire model
+# does not depend on the rule, so the tree and its arrivals are built the same.
+set clock_ndr none
+
 # placement
 set place_density 0.60
 set routing_layers M2-M7

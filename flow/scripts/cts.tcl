@@ -46,8 +46,13 @@ foreach inst [$block getInsts] {
 }
 
 # tree
+# A level may set clock_ndr to the builder's -apply_ndr strategy; without it the builder's default stands.
+set ndr_args {}
+if {[info exists clock_ndr]} {
+  set ndr_args [list -apply_ndr $clock_ndr]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$ndr_args
 estimate_parasitics -placement
 
 # Each memory clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf
