@@ -3,7 +3,7 @@ Integration notes
 
 ``rae_quad`` is the release-acquire ordering engine of one L2 quad, delivered as a hard macro for ASAP7. The chip holds sixteen of them, eight on each die. Each contains four placed copies of the hardened slice engine ``rae_slice``, one for each L2 slice of the quad, and the top's logic with its two register files. Behaviour at the ports and registers is specified in the interface specification, and structure and budgets in the design plan.
 
-Quad figures come from the layout of run 012 as signed off in run 013, slice figures from sign-off run 009 (``runs/runs.rst``). Figures that rest on the macros' typical-only views are estimates.
+Figures come from run 028, ``make signoff`` from a clean checkout of commit 7d803aa, which signed off both levels and whose layouts are the ones handed off, unless a figure names another run (``runs/runs.rst``). The slice's layout in run 028 equals that of run 009. Figures that rest on the macros' typical-only views are estimates.
 
 Outline and orientation
 -----------------------
@@ -171,22 +171,22 @@ The IR-drop figures assume supply bumps on a 40 um pitch from (20, 20), VDD wher
      - limit
      - run
    * - static drop in the top
-     - 1.45% (10.1 mV)
+     - 1.45% (10.2 mV)
      - 1.17% (8.2 mV)
      - 1.9%
-     - 013
+     - 028
    * - static drop in the slice
      - 0.41% (2.9 mV)
      - 0.40% (2.8 mV)
      - 0.6%
-     - 009
+     - 028
    * - sum of both levels
-     - 1.86%
-     - 1.56%
+     - 1.87%
+     - 1.57%
      - 2.5%
-     - 013 with 009
+     - 028
 
-The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. The worst point in run 013 is the token vector's register file on both nets. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
+The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In run 013 the worst point was the token vector's register file on both nets; run 028's was not located. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
 
 Clocks
 ------
@@ -202,20 +202,20 @@ Clocks
    * - ``clk_core``
      - notch west edge, M4, y 103.068, at the inner corner
      - 1,250 ps
-     - 527 / 387 / 308 ps
-     - 44 ps
+     - 569 / 416 / 331 ps
+     - 55 ps
    * - ``clk_axi``
      - south edge, AXI4-Lite channel, M3, x 136.557
      - 2,500 ps
-     - 142 / 102 / 81 ps
-     - 9 ps
+     - 143 / 103 / 81 ps
+     - 8 ps
    * - ``clk_dl``
      - notch south edge, M5, x 216.684
      - 1,111 ps
-     - 191 / 138 / 108 ps
-     - 11 ps
+     - 196 / 141 / 111 ps
+     - 15 ps
 
-The arrivals and skews are those of run 013's sign-off report. Over all registers of the top the skew is 80 ps and the worst clock-pin transition 43 ps at TT. Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 303 ps at SS (run 009).
+The arrivals and skews are those of run 028's sign-off report (the port register skew limits are 62.5, 125 and 55.6 ps). Over all registers of the top the skew is 99 ps and the worst clock-pin transition 27 ps at TT. Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 303 ps at SS.
 
 ``clk_axi`` is ``clk_core`` divided by 2 outside the block. The constraints define it as a clock generated from the ``clk_core`` port, divided by 2 with no shift or inversion, so each rising edge of ``clk_axi`` at its port coincides with every second rising edge of ``clk_core`` at its port. The chip's divider should keep that phase at the block's pins. Every path between the two clocks passes a synchronizer and is bounded by ``set_max_delay 1250 -ignore_clock_latency`` without a hold check, so a phase error of the divider moves no path inside the block. It moves only the chip's own AXI4-Lite paths. ``clk_dl`` is asynchronous to both.
 
@@ -404,7 +404,7 @@ Scan
      - 766
      - as sent
 
-Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of the layouts of runs 009 and 013, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of the layouts of runs 013 and 014 shifts a pattern through all ten chains. Shift-mode setup slack is +6.8 ns at SS (run 013).
+Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 028, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 028's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
 
 Estimates from the typical-only macro views
 -------------------------------------------
@@ -419,18 +419,18 @@ Estimates from the typical-only macro views
      - run
    * - timing of the slice's paths through its arrays (the array pipeline's decision and data paths)
      - within the slice's +9.2 ps setup and +6.2 ps hold at SS
-     - 009
+     - 028
    * - timing of the quad's paths through the token vector and the replay buffer
-     - within the quad's +6.0 ps setup at SS and +8.2 ps hold at FF
-     - 013
+     - within the quad's +24.0 ps setup at SS and +1.9 ps hold at FF
+     - 028
    * - slice power at the typical corner, workload
      - 25.5 mW, 21.2 mW of it in the arrays
-     - 009
+     - 028
    * - quad power at the typical corner, workload
-     - 120.0 mW, 115.1 mW of it in the slices and register files
-     - 013
+     - 120.2 mW, 115.1 mW of it in the slices and register files
+     - 028
    * - static IR drop, from 3 mW for each ``fakeram_256x64`` and 2 mW for each register file
      - 1.45% VDD, 1.17% VSS in the top, 0.41% in the slice
-     - 013, 009
+     - 028
 
 Cycle counts (grant latency, token and writeback rates, the die-link round trip) come from simulation and the RTL and do not depend on these views.

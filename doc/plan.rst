@@ -8,7 +8,7 @@ The target is ASAP7 at 800 MHz in the slow corner (SS, 0.63 V, 100 C), with hold
 Levels and instances
 --------------------
 
-The slice engine is hardened once and placed four times. The top reads it as a hard block through its LEF and Liberty views and never flattens it. The requirements estimate 28,000 cells for each slice engine and 18,000 for the top's own logic, about 130,000 placed cells in all. Measured, the levels hold about 108,500 placed cells (runs 009 and 013) and 18 macros.
+The slice engine is hardened once and placed four times. The top reads it as a hard block through its LEF and Liberty views and never flattens it. The requirements estimate 28,000 cells for each slice engine and 18,000 for the top's own logic, about 130,000 placed cells in all. Measured in the released run (run 028, commit 7d803aa), the levels hold 108,743 placed cells and 18 macros.
 
 .. list-table::
    :header-rows: 1
@@ -22,23 +22,23 @@ The slice engine is hardened once and placed four times. The top reads it as a h
    * - ``rae_slice``
      - ``u_slice0`` to ``u_slice3`` in ``rae_quad``
      - 28,000 each
-     - 18,745 each (run 009)
-     - 21,214 each (run 009)
+     - 18,745 each (run 028)
+     - 21,214 each (run 028)
      - 4 x ``fakeram_256x64`` each
    * - ``rae_quad``
      - top
      - 18,000 of its own
-     - 19,001 (run 013)
-     - 23,644 (run 013)
+     - 19,019 (run 028)
+     - 23,887 (run 028)
      - 1 x ``fakeregfile_64x64``, 1 x ``fakeregfile_128x64``
    * - both
      -
      - 130,000
-     - 93,981
-     - 108,500
+     - 93,999
+     - 108,743
      - 18
 
-Placed cells are the standard cells of the routed layout, with the clock tree, hold and repair buffers and without taps and fill. The slice engine is synthesized at ``RELEASE_SLOTS`` 32, the top of its allowed range of 8 to 32, and run 001 gave 9,683, 12,765 and 18,749 cells at 8, 16 and 32 slots (the four macros included). No value in the range reaches the estimate. The logic is what the function needs, so no logic was added to make up the difference and no function was cut. The top's own logic synthesizes to 19,001 cells, 6% over its estimate. Sign-off's size check counts logic cells without buffers and ties, 17,273 for the slice (run 009) and 17,739 for the top (run 013), 86,831 with the four slices.
+Placed cells are the standard cells of the routed layout, with the clock tree, hold and repair buffers and without taps and fill. The slice engine is synthesized at ``RELEASE_SLOTS`` 32, the top of its allowed range of 8 to 32, and run 001 gave 9,683, 12,765 and 18,749 cells at 8, 16 and 32 slots (the four macros included). No value in the range reaches the estimate. The logic is what the function needs, so no logic was added to make up the difference and no function was cut. The top's own logic synthesizes to 19,019 cells, 6% over its estimate. Sign-off's size check counts logic cells without buffers and ties, 17,273 for the slice and 17,753 for the top in run 028, 86,845 with the four slices. The slice's layout in run 028 equals that of run 009, figure for figure.
 
 Clocks
 ------
@@ -66,6 +66,8 @@ Each slice's ``clk_core`` pin is driven by a ``BUFx12`` of its own, placed besid
 The slice's timing views carry no on-chip variation from inside the slice, because OpenSTA's model writer ignores derates. The quad therefore gives each slice's clock pin a hold uncertainty of 25 ps, which adds 5% of the slice's inner paths (the 290 ps clock path of the slow view's latest register and 50 ps of input path) to the clock's 8 ps. An uncertainty on a pin replaces the clock's, so the pins restate the 38 ps of setup. Setup takes no added margin, because a setup uncertainty of that size (5% of 290 ps and of the 550 ps path from ``rel_valid``, 43 ps) left inputs that the top's hold repair could no longer fit between setup and hold. Setup into the slices is judged by flat timing, where it is open (review row P3).
 
 Flat timing of the quad derates the slices' own cells and needs no such margin.
+
+The quad's tree is built without the builder's non-default rule on its root nets (``clock_ndr none`` in ``flow/levels/rae_quad.tcl``). With double spacing, the acquire queue's gated-clock roots and the replay buffer's register file with its own M6 straps left M6 and via violations that detailed routing did not remove (runs 023 and 026). Without it the quad routed clean in 17 iterations (run 028); the builder's wire model does not read the rule, so the tree and its arrivals are the same. The slice keeps the builder's default.
 
 Resets
 ------
@@ -298,7 +300,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle 1.5 times as wide as it is tall, at 52% utilization of cells and macros over its core, routed on M1 to M6. The outline follows from the cell area. The estimate of 28,000 cells at 0.135 um2 would have given a core of 138 x 92 um. The table derives the outline instead from the first synthesis at 32 slots (run 001), as ``flow/levels/rae_slice.tcl`` sets it, and checks it against the routed slice of run 009.
+The slice is a rectangle 1.5 times as wide as it is tall, at 52% utilization of cells and macros over its core, routed on M1 to M6. The outline follows from the cell area. The estimate of 28,000 cells at 0.135 um2 would have given a core of 138 x 92 um. The table derives the outline instead from the first synthesis at 32 slots (run 001), as ``flow/levels/rae_slice.tcl`` sets it, and checks it against the routed slice of run 009, whose layout the released run 028 repeats figure for figure.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +332,7 @@ The slice is a rectangle 1.5 times as wide as it is tall, at 52% utilization of 
    * - die
      - 131.328 x 87.48 um (11,488.6 um2)
      - core and a 1.08 um margin on each side, aspect 1.501
-   * - routed, run 009
+   * - routed, runs 009 and 028
      - 21,214 cells, 3,076.5 um2
      - with the macros 5,885 um2, 53.9% of the core as sign-off counts it
 
@@ -411,7 +413,7 @@ The top is an L around the die's L2 crossbar switch, which occupies the notch at
 
 The width is three slices (3 x 131.328 um), the 12 um AXI4-Lite channel and the 5.184 um that the slices keep from each outer edge for port buffers, which gives 416.352 um. The mirrored slices stand 0.024 um further west to keep their M5 pins on the tracks, so the channel is 11.976 um wide and the east margin 5.208 um. ``u_slice1`` and ``u_slice2`` abut, and their own 1.08 um core margins separate their cells. The height is two slices (2 x 87.48 um), the 9.99 um channel between the rows and two margins of 5.13 um, which gives 195.21 um. The margins and the channel are 5 and 10 um taken to the 0.432 um grid in x and to whole rows of 0.27 um in y. The die is 81,276.1 um2, of which the notch takes 199.92 x 92.61 um and the L keeps 62,761.5 um2. The channel between the rows carries the horizontal top wiring across the L (about 60 nets, among them the token ports of ``u_slice0`` to ``u_slice2`` and their clock, reset and scan branches) on 208 M4 and 156 M6 tracks, and holds the far slice's token repeater beside ``u_slice2``'s token pins. Every plain channel is at most 12 um wide.
 
-The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In run 013 the top has 23,644 placed cells with 3,807.6 um2. The elbow holds 17,916 of them with 2,956.5 um2, which with the register files fills 47% of its core, and the rest stand in the channel between the rows (3,982 cells), the AXI4-Lite channel (1,331) and the outer margins (415). Sign-off counts 63.0% of the core rows used, slices included. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
+The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In the released run 028 the top has 23,887 placed cells with 3,840.8 um2, and sign-off counts 63.1% of the core rows used, slices included. The split by region was counted on run 013 (23,644 placed cells with 3,807.6 um2) and not again: the elbow holds 17,916 of them with 2,956.5 um2, which with the register files fills 47% of its core, and the rest stand in the channel between the rows (3,982 cells), the AXI4-Lite channel (1,331) and the outer margins (415), and sign-off counted 63.0% of the core rows used. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
 
 Slices ``u_slice0`` to ``u_slice2`` have their slice ports on the south (die) edge and ``u_slice3`` (MX) on the north edge. The token ports of all four slices face the channel between the rows. The token ports of the top are on the notch's west edge and the die-link ports on its south edge next to the elbow. Top signals use M1 to M7, and only the channels carry horizontal top wiring across the L.
 
