@@ -1,5 +1,5 @@
-010: the quad's clock roots without double spacing, and the clean run of commit 7d803aa
-======================================================================================
+010: the quad's clock roots without double spacing, the clean run of commit 7d803aa, and release 1.0
+====================================================================================================
 
 The clock roots' spacing at the quad
 ------------------------------------
@@ -26,4 +26,23 @@ The clean run of commit 7d803aa (run 028)
 
 Across each slice's edge, flat timing against the quad's own analysis through the slice's views (``runs/excerpts/rae_quad_flat_slice_edges_func_SS.txt``): out of the slices, ``tok_valid_reg`` to ``u_join.dirty[14]_reg`` reads 6.6 to 6.8 ps better in flat timing, within 10 ps. Into the slices, ``slN_wn_valid`` to ``u_release_table.work[0][50]_reg`` reads 44.5 ps worse flat (+2.4 to +8.3 ps against +47.0 to +52.8 ps), the difference that record 008 explains: the view's arcs, written by OpenSTA's ``write_timing_model``, leave out the 5% late derate on the path inside the slice and the 5% early derate on the slice's own clock tree (about 26 and 12.6 ps in run 016), and about 6 ps come from edges and parasitics at the pin. The flat check judges these port paths against the quad's budgets and they pass.
 
+Clock arrival in flat timing (``func``, run 028), against run 018 before the slices' pin buffers were delayed to the top's mean (record 008):
+
+- At SS the join's 1,530 registers are clocked at 567.6 to 654.3 ps (mean 613.3), and the slices' token registers at a mean of 597.6, 598.6, 595.1 and 602.4 ps (``u_slice0`` to ``u_slice3``), within 18 ps below the join's mean. In run 018 the join's registers were clocked at 537 to 604 ps (mean 575.2) and the slices' token registers at 583.8, 587.4, 553.6 and 563.7 ps.
+- At FF the join's registers are clocked at 327.1 to 377.8 ps (mean 355.4), and the token registers at a mean of 350.9, 351.1, 357.6 and 352.9 ps.
+
 Each figure of both levels was then written to ``runs/signoff.csv`` by ``signoff run --record`` on the same build, and the README's table, pictures and excerpts were brought to run 028.
+
+Release 1.0 at commit 8607beb (run 030)
+---------------------------------------
+
+Commit 8607beb records run 028: ``runs/signoff.csv`` as ``signoff run --record`` wrote it for both levels on run 028's build, with this record, the README, the plan's size table, the integration notes, the picture and the excerpts. It changes no file that a stage or a sign-off check reads besides the recorded figures.
+
+- ``signoff run --release`` on commit 8607beb, on run 028's build: SIGNOFF PASS at the slice (29 checks, 2 threads) and at the quad (30 checks, 3 threads). The record check passed at both levels against the recorded figures.
+- CI on commit 8607beb (``bash .ci/run`` in a fresh clone with an empty HOME): 9 of 9 steps passed in 1,445 s.
+- Run 030: ``make signoff`` started at 22:06 UTC in a fresh clone of commit 8607beb with an empty build folder, as a new user would run it, and ended at 00:03 UTC with exit status 0 (1 h 57 min). Both levels gave SIGNOFF PASS, every own check and both scan shift simulations passed. Against run 028:
+  - every figure of both sign-off reports is equal (95 at the slice and 101 at the quad), except the RTL simulation's run time;
+  - the own checks' verdict lines, the flat clock arrivals and the slice-edge table are the same line for line;
+  - the GDS files of both levels have the same records in the same order, and differ only in the time stamps of the library's and the structures' begin records (BGNLIB, BGNSTR: 143 records at the slice, 194 at the quad), compared record by record.
+
+Release 1.0 is declared in the README at commit 8607beb.

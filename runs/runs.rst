@@ -314,6 +314,16 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - 0 router in 20 iterations (29 min at 4 threads)
      - the routing hotspot gone; no slew miss on the extracted routed wires
+   * - 030
+     - 8607beb
+     - both levels, ``make signoff`` in a fresh clone of the release commit, as a new user would run it
+     - sign-off of both levels, hand-off views, own checks, scan shift simulations (1 h 57 min)
+     - slice +9.2 (signoff); quad +24.0 (signoff, func SS); flat +16 between registers, +2 on ports (own check)
+     - 0
+     - slice +6.2 (signoff); quad +1.9 (signoff, FF); flat +10
+     - 0
+     - slice and quad 0 router, DRC clean
+     - slice SIGNOFF PASS; quad SIGNOFF PASS; every sign-off figure equal to run 028's but the RTL simulation's run time
 
 Records
 -------
@@ -327,4 +337,4 @@ Records
 * :doc:`007-slice-clock-entry` gives the slices' clock pin buffers, the views' missing on-chip variation, flat timing of the port paths, the clean run that stopped in routing and the trials of the clock stage (runs 016 to 018).
 * :doc:`008-slice-clock-arrival` gives why a port path into a slice reads about 40 ps worse flat, run 018 routed to flat timing, the clock stage's window, the clean run of commit 45e69a1 with its slew miss, the trial of an ECO that buffers a routed net, and the trial of the slice padding its own inputs (runs 018 to 022).
 * :doc:`009-eco-repair` gives the clock stage's window back at 30 ps, the ECO stage's repair on the routed database, the router reading its own routing as violations, why the route stage left the scan-enable net and the long-net buffering, the clean run of commit 8539437, and the quad's routing hotspot at the replay buffer's register file (runs 023 to 027).
-* :doc:`010-clean-pass` gives the quad's clock tree without the roots' double spacing, which removed the routing hotspot, and the clean run of commit 7d803aa that passed sign-off at both levels with every own check (runs 028 and 029).
+* :doc:`010-clean-pass` gives the quad's clock tree without the roots' double spacing, which removed the routing hotspot, the clean run of commit 7d803aa that passed sign-off at both levels with every own check, and release 1.0 at commit 8607beb (runs 028 to 030).

@@ -8,6 +8,16 @@ The picture shows the routed quad top of run 028 (commit 7d803aa, made by `make 
 
 ## Status
 
+**Release 1.0 is declared at commit 8607beb.** At that commit:
+
+- `signoff run --release` gave SIGNOFF PASS at both levels, on run 028's build: 29 checks at the slice and 30 at the quad.
+- CI passed: 9 of 9 steps in 24 minutes, in a fresh clone with an empty HOME.
+- Run 030 is `make signoff` from a fresh clone of 8607beb, made as a new user would. It passed at both levels, with every own check and both scan shift simulations, in 1 h 57 min.
+  - Its sign-off figures equal run 028's in every figure but the RTL simulation's run time (95 figures at the slice and 101 at the quad compared).
+  - Its own checks' verdict lines, flat clock arrivals and slice-edge paths read the same as run 028's.
+
+Commit 8607beb differs from run 028's commit 7d803aa only in documents, excerpts, the picture and the recorded figures. Nothing is open against the release.
+
 Both levels are **signed off in one clean run**. Run 028 is `make signoff` from a fresh clone of commit 7d803aa into an empty build folder, with nothing merged in and no stamp set by hand. It ran for 1 h 56 min and exited 0:
 
 - `rae_slice`: SIGNOFF PASS (28 checks).
@@ -38,14 +48,11 @@ The figures of both levels were written to `runs/signoff.csv` by `signoff run --
   - The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L.
   - The SDCs source the sign-off helper `/opt/signoff/sdc.tcl` for the port budgets' reference register.
   - The kit has one extraction corner, so one SPEF is written per level.
-- CI (`bash .ci/run`, 9 steps) last passed on commit 673ccdf, in a fresh clone with an empty HOME (23 minutes). Commit 7d803aa changes the flow's clock stage of the quad and the order of `make signoff`, which CI does not reach.
+- CI (`bash .ci/run`, 9 steps) passed on commit 8607beb, in a fresh clone with an empty HOME (24 minutes).
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way. The measured sizes and why the estimate is not reached are in the plan's size table. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2).
 - Every figure that rests on the macros' typical-only views is an estimate: all slice timing through the arrays, the register files at the top, macro power, and the IR drop.
-- Open:
-  - `signoff run --release` at both levels on the commit that records run 028;
-  - CI on that commit;
-  - the release run from a fresh clone as a new user would make it, and with it the declaration of release 1.0.
+- Weaknesses that stay listed, though no check fails on them:
   - The quad's hold at FF is +1.9 ps in sign-off: met, with little margin.
   - Not traced: why the resizer passes the long scan-enable net (record 009), and why the router reads its own finished routing as violations.
 
