@@ -13,7 +13,7 @@ kit_gds = $(sort $(wildcard $(KIT)/gds/*.gds))
 
 # clock tree, routing, fill and GDS of one level
 define back_rules
-$(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/place.odb $(views_$(1)) $(back_scripts) flow/scripts/cts.tcl \
+$(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/spares.odb $(views_$(1)) $(back_scripts) flow/scripts/cts.tcl \
   flow/levels/$(1).tcl constraints/$(1).sdc
 	$$(write_stamp)
 

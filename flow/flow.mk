@@ -3,7 +3,7 @@ LEVEL ?= rae_slice
 BUILD ?= build
 KIT := $(BUILD)/kit
 FLOW_LEVELS := rae_slice rae_quad
-STAGES := synth floorplan pdn global_place place
+STAGES := synth floorplan pdn global_place place spares
 
 # the slice's views that the quad reads, from the stage named here
 ABSTRACT_FROM ?= place
@@ -86,11 +86,20 @@ $(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/global_place.odb $(openroad_scrip
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call run_openroad,$(1),place,$(BUILD)/$(1)/place.log)
 
+$(BUILD)/$(1)/spares.stamp: FORCE $(BUILD)/$(1)/place.odb $(openroad_scripts) flow/scripts/spares.tcl \
+  flow/levels/$(1).tcl flow/levels/$(1)_spares.tcl
+	$$(write_stamp)
+
+$(BUILD)/$(1)/spares.odb: $(BUILD)/$(1)/spares.stamp
+	$$(call run_openroad,$(1),spares,$(BUILD)/$(1)/spares.log)
+	@grep '^spares:' $(BUILD)/$(1)/spares.log
+
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
 global_place-$(1): $(BUILD)/$(1)/global_place.odb
 place-$(1): $(BUILD)/$(1)/place.odb
+spares-$(1): $(BUILD)/$(1)/spares.odb
 .PHONY: $(addsuffix -$(1),$(STAGES))
 endef
 

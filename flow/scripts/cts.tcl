@@ -1,4 +1,4 @@
-set load_from $::env(OUT)/place.odb
+set load_from $::env(OUT)/spares.odb
 source flow/scripts/load_corners.tcl
 read_sdc constraints/$design.sdc
 set block [ord::get_db_block]
