@@ -66,7 +66,7 @@ $(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
 
 # the project's own sign-off scripts; CHECK_STAGE=place holds the placed databases to the targets
 CHECK_STAGE ?= final
-OWN_CHECKS := xcheck xcheck-netlist targets irsplit flat-timing clock-pins floorplan bumps lef
+OWN_CHECKS := xcheck xcheck-netlist targets irsplit flat-timing clock-pins floorplan bumps lef sdc
 .PHONY: checks $(addprefix check-,$(OWN_CHECKS)) check-flat-timing-estimate check-spef-stitch
 
 checks:
@@ -97,6 +97,15 @@ check-flat-timing:
 
 check-flat-timing-estimate:
 	python3 tests/checks/flat_timing.py --from place --build $(BUILD) --work $(BUILD)/checks/flat
+
+# each level's hand-off SDC of both modes read back in plain OpenSTA, its worst setup and hold slack at SS and FF
+# within 1 ps of sign-off's; and the same check on bad copies of the slice's, each of which must fail
+.PHONY: check-sdc check-sdc-bad
+check-sdc:
+	python3 tests/checks/sdc_check.py --build $(BUILD) --work $(BUILD)/checks/sdc
+
+check-sdc-bad:
+	python3 tests/cases/sdc_check/sdc_test.py --build $(BUILD) --work $(BUILD)/checks/sdc_bad
 
 check-clock-pins:
 	python3 tests/checks/clock_pins.py --build $(BUILD) --work $(BUILD)/checks/clock_pins

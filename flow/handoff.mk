@@ -16,6 +16,28 @@ define copy_view
 	cp $< $@
 endef
 
+# SDC of a level and mode, written from the routed database after the clock tree with each port budget's
+# reference resolved (flow/scripts/handoff_sdc.tcl), so that it reads without the sign-off helper: the
+# registers' clock arrivals one corner a session, as sign-off times them, then the SDC from those.
+# $(call handoff_sdc_rules,LEVEL,MODE,NAME): constraints/NAME.sdc to $(HANDOFF)/LEVEL/NAME.sdc
+handoff_sdc_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(views_$(1)) $(KIT)/lib/SS.list \
+  $(sort $(wildcard $(KIT)/lib/*.list $(KIT)/lib/*/*.lib)) /opt/signoff/sdc.tcl flow/scripts/handoff_sdc.tcl \
+  flow/levels/$(1).tcl
+handoff_sdc_env = MODE=$(2) SDC=constraints/$(3).sdc WORK=$(HANDOFF)/work/$(1)/sdc_$(2)_$(4) CORNER=$(4)
+define handoff_sdc_rules
+$(HANDOFF)/work/$(1)/sdc_$(2).stamp: FORCE $(call handoff_sdc_inputs,$(1)) constraints/$(3).sdc
+	$$(write_stamp)
+
+$(HANDOFF)/work/$(1)/sdc_$(2)_%.arrivals: $(HANDOFF)/work/$(1)/sdc_$(2).stamp
+	$$(call run_openroad,$(1),handoff_sdc,$(HANDOFF)/work/$(1)/sdc_$(2)_$$*.log,$(call handoff_sdc_env,$(1),$(2),$(3),$$*) \
+	  STEP=arrivals ARRIVALS=$$@)
+
+$(HANDOFF)/$(1)/$(3).sdc: $(foreach corner,$(ABSTRACT_CORNERS),$(HANDOFF)/work/$(1)/sdc_$(2)_$(corner).arrivals)
+	@mkdir -p $$(@D)
+	$$(call run_openroad,$(1),handoff_sdc,$(HANDOFF)/work/$(1)/sdc_$(2).log,$(call handoff_sdc_env,$(1),$(2),$(3),SS) \
+	  STEP=write ARRIVALS='$$^' HANDOFF_SDC=$$@)
+endef
+
 # views of every level
 define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
@@ -24,11 +46,8 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 $(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
 	$$(copy_view)
 
-$(HANDOFF)/$(1)/$(1).sdc: constraints/$(1).sdc
-	$$(copy_view)
-
-$(HANDOFF)/$(1)/$(1)_shift.sdc: constraints/$(1)_shift.sdc
-	$$(copy_view)
+$(call handoff_sdc_rules,$(1),func,$(1))
+$(call handoff_sdc_rules,$(1),shift,$(1)_shift)
 
 $(HANDOFF)/work/$(1)/netlist.stamp: FORCE $(BUILD)/$(1)/final.odb $(views_$(1)) $(openroad_scripts) \
   flow/scripts/handoff.tcl flow/levels/$(1).tcl

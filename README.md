@@ -44,9 +44,8 @@ The figures of both levels were written to `runs/signoff.csv` by `signoff run --
   - setup +16 ps and hold +10 ps between registers;
   - +2 ps setup and +11 ps hold on the port paths into the slices, judged against the quad's port budgets.
 - Across each slice's edge, the worst path into a slice reads 44.5 ps worse flat than through the slice's view, and the token path out of each slice 6.6 to 6.8 ps better. Record 008 explains the difference: the view's arcs leave out the derates inside the slice. Flat timing judges these paths, and they pass.
-- Hand-off: `make handoff` (and `make signoff`) writes into `build/handoff/<level>/` each level's GDS, LEF, Liberty at SS, TT and FF (one corner per OpenROAD session), netlists with and without physical cells, SPEF and the SDC of both modes. The slice's views there are the ones the quad is built with.
+- Hand-off: `make handoff` (and `make signoff`) writes into `build/handoff/<level>/` each level's GDS, LEF, Liberty at SS, TT and FF (one corner per OpenROAD session), netlists with and without physical cells, SPEF and the SDC of both modes (plain SDC written from the routed database, each port budget with its clock, reference register and value; `make check-sdc` reads it back in OpenSTA against sign-off's slack). The slice's views there are the ones the quad is built with.
   - The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L.
-  - The SDCs source the sign-off tool's `/opt/signoff/sdc.tcl` for the port budgets' reference register.
   - The kit has one extraction corner, so one SPEF is written per level.
 - CI (`bash .ci/run`, 9 steps) passed on commit 8607beb, in a fresh clone with an empty HOME (24 minutes).
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
