@@ -406,6 +406,34 @@ Scan
 
 Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 028, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 028's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs after tape-out. Each group stands in one row and holds ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1`` and ``DFFHQNx1``, with a ``TIELOx1`` that holds every input of the group low, the flop's clock included. Every output is open, and no spare is in a scan chain. The instances are named ``spare_<group>_<kind>`` (kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``ao22``, ``dff``, and ``tie`` for the tie cell), and the flow lists each one with its cell and place in ``build/<level>/spares.txt``.
+
+The groups are placed on a fine pitch in the channels between blocks, macros and blockages, where a fix is most likely, then on a coarse grid over the core, and then next to any register that is still farther than the reach from every group. The plan gives the rule (section ECOs and spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - share of the level's standard cells
+     - every register within
+   * - ``rae_slice``
+     - 28
+     - 280
+     - 1.48%
+     - 14.4 um
+   * - ``rae_quad``
+     - 29
+     - 290
+     - 1.48%
+     - 27.7 um
+
+A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the ``clk_core`` tree, and its reset is built from the group's ``nor2`` or ``aoi21``, as the function's registers are reset synchronously.
+
 Estimates from the typical-only macro views
 -------------------------------------------
 

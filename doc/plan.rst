@@ -545,3 +545,66 @@ The configurations are ``signoff/rae_slice.toml`` and ``signoff/rae_quad.toml``,
 The limits also bound the static IR drop (0.6% for the slice, 1.9% for the top) and the routing layers (M6 for the slice, M7 for signals and M9 for supply at the top). Timing, power and IR figures that rest on the macros are estimates, because the macro views are typical only.
 
 After detailed routing each level passes a scripted ECO stage on the routed database (``flow/scripts/eco.tcl``, ``eco_apply.tcl`` and ``eco_repair.tcl``, driven by ``eco_repair.sh``) before fill and GDS. It times the routed layout on its own extraction at SS and FF. First it swaps cells on the setup paths under 5 ps from RVT to LVT and from LVT to SLVT, which keeps every footprint and wire, and fails if hold gets worse. Then it repairs what a swap cannot mend, and only where something misses: a slew or capacitance over its Liberty limit, by buffers and sizing (``repair_design``, to the limits less 5%), and hold under zero at either corner, by hold buffers (``repair_timing -hold``, to 3 ps). Every repair costs a rerouting that takes the router about a full pass (record 009), so a level that misses nothing keeps its routing. The new and resized cells are legalized with every other cell locked. The nets on them, and on every cell within a micron of them, lose their wires and are routed again incrementally. When the detailed router stops on a pin that has lost its access (DRT-1231 or DRT-0073), the stage starts again from the swapped database and routes that pin's net again too, up to four attempts. Any other failure, or routing violations left after the last iteration, fails the stage. Run 019 ended on slew at four scan-enable pins (record 008), on a net that the resizer's own wire model passes while timing on the global route's parasitics reads 822 ps against 320 (record 009). The route stage therefore also buffers, after its repair at global route, every net with a load over its slew limit on those parasitics (``flow/scripts/long_nets.tcl``): loads are grouped in windows of 40 um, and each group farther than 30 um from the driver gets a ``BUFx12f`` at its centre, with repeaters every 50 um or less back toward the driver.
+
+ECOs and spare cells
+--------------------
+
+A fix after tape-out is made in metal alone, from spare cells that stand placed and tied in every level. The spares stage (``flow/scripts/spares.tcl``, with the settings in ``flow/levels/<level>_spares.tcl``) runs on the placed database, after scan stitching and before the clock tree, and writes ``build/<level>/spares.odb`` and the list ``build/<level>/spares.txt`` (instance, cell, lower left corner).
+
+Each group holds nine spares and one tie cell, side by side in one row. The mix builds a small logic fix or a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - use
+   * - ``inv``, ``buf``
+     - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_L``
+     - inversion, a repeater or a hold delay
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - gating and qualifying terms
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - a set or clear term on a state bit
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - compares and parity
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - a two-input multiplexer, with the group's inverter on the select
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - a register
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - holds every input of the group low
+
+The logic spares are RVT, as most of the logic, and the buffer, the XOR (whose RVT form the flow does not use) and the flop are LVT, as the function's flops and buffers. The function's registers are reset synchronously through logic, so a spare register is reset the same way, through the group's ``nor2`` or ``aoi21``. Every input of a group, the flop's ``CLK`` included, is tied to the group's ``TIELO`` and every output is left open. A tied clock pin keeps the spare flop out of the clock tree, so the tree is built as without spares and nothing in a group toggles. An ECO that uses the flop connects ``CLK`` to the nearest leaf net of the clock tree, and its own sign-off run judges the added load and skew.
+
+The groups are placed in three passes over the free spans of the rows, which the stage finds by query: rows less the blocks and macros with their halo, hard blockages, and every fixed cell such as the taps.
+
+1. Channels. A fix is most likely in the logic that the data flows through: the merge, walker, compare and writeback logic in the slice's two channels, and the join, token vector, acquire queue, die link and AXI4-Lite logic in the top's elbow and channels. Every gap of up to 100 um between two blocks, macros or blockages that face each other gets groups at the channel pitch.
+2. Grid. Every point of a coarser grid over the core that has no group within half a pitch gets one.
+3. Reach. While a register is farther than the reach from every group's centre, a group is placed next to the farthest one. The stage fails if there is no room within the reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - ``rae_slice``
+     - ``rae_quad``
+   * - channel pitch
+     - 12 um
+     - 30 um
+   * - grid pitch
+     - 20 um
+     - 60 um
+   * - reach
+     - 15 um
+     - 30 um
+
+On run 030's placement the stage placed 28 groups in the slice (8 in the channels, 18 on the grid, 2 for reach) and 29 in the quad (23 in the channels and the elbow, 6 on the grid). That is 280 cells in each level, 1.48% of its standard cells, with every register within 14.4 um of a group in the slice and within 27.7 um in the quad. The cells that the groups overlap move aside by at most 0.9 um.
+
+The spares are placed FIRM, so no later placement, repair, clock tree or fill moves them. The logic spares, the tie cells and the tie nets are marked dont_touch, so no repair sizes or removes them. The flops are left without that mark because the tree builder stops on a dont_touch flop, and with their inputs tied and their output open no repair has a reason to touch them. Scan chains are stitched at global placement, before the spares exist, so no spare is in a chain.
