@@ -107,17 +107,33 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 $(STAGES): %: %-$(LEVEL)
 
+# the kit's libraries with the sign-off's on-chip variation in their delay tables, late and early, from which
+# the routed levels' timing views are written (flow/scripts/ocv_views.tcl)
+KIT_OCV := $(BUILD)/kit_ocv
+ocv_scripts := flow/scripts/ocv_views.tcl flow/kit/ocv.py flow/scripts/view_merge.py
+ocv_inputs := $(KIT_OCV)/late/SS.list $(ocv_scripts)
+ocv_env = KIT_OCV=$(KIT_OCV) PYTHON_EXE=$(or $(PYTHON_EXE),python3)
+
+$(BUILD)/kit_ocv.stamp: FORCE $(KIT)/lib/SS.list $(BUILD)/kit.stamp flow/kit/ocv.py \
+  constraints/rae_slice.sdc constraints/rae_quad.sdc
+	$(write_stamp)
+
+$(KIT_OCV)/late/SS.list: $(BUILD)/kit_ocv.stamp
+	$(or $(PYTHON_EXE),python3) flow/kit/ocv.py liberty $(KIT) $(KIT_OCV)
+
 # slice views for the quad, one openroad session a corner
-# views from the routed slice come with its extracted parasitics, views from placement with estimated ones
+# views from the routed slice come with its extracted parasitics and carry its on-chip variation in their
+# check arcs, views from placement come with estimated parasitics and without it
 abstract_script := $(if $(filter final,$(ABSTRACT_FROM)),views,abstract)
+abstract_inputs := $(if $(filter final,$(ABSTRACT_FROM)),$(BUILD)/rae_slice/final.spef $(ocv_inputs))
 
 $(BUILD)/rae_slice/abstract.stamp: FORCE $(BUILD)/rae_slice/$(ABSTRACT_FROM).odb $(openroad_scripts) \
-  flow/scripts/$(abstract_script).tcl constraints/rae_slice.sdc
+  flow/scripts/$(abstract_script).tcl constraints/rae_slice.sdc $(abstract_inputs)
 	$(write_stamp)
 
 $(BUILD)/rae_slice/abstract/rae_slice_%.lib: $(BUILD)/rae_slice/abstract.stamp
 	@mkdir -p $(@D)
-	$(call run_openroad,rae_slice,$(abstract_script),$(BUILD)/rae_slice/abstract/$*.log,CORNER=$* ABSTRACT_FROM=$(ABSTRACT_FROM))
+	$(call run_openroad,rae_slice,$(abstract_script),$(BUILD)/rae_slice/abstract/$*.log,CORNER=$* ABSTRACT_FROM=$(ABSTRACT_FROM) $(ocv_env))
 
 $(BUILD)/rae_slice/abstract/rae_slice.lef: $(BUILD)/rae_slice/abstract/rae_slice_SS.lib
 

@@ -74,13 +74,14 @@ endef
 
 # abstract and timing model of any other level, one openroad session a corner, the abstract with the slow one
 define handoff_model_rules
+# The model's check arcs carry the level's on-chip variation, its delay arcs stay nominal (flow/scripts/ocv_views.tcl).
 $(HANDOFF)/work/$(1)/views.stamp: FORCE $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(views_$(1)) \
-  $(openroad_scripts) flow/scripts/handoff.tcl flow/levels/$(1).tcl constraints/$(1).sdc
+  $(openroad_scripts) flow/scripts/handoff.tcl flow/levels/$(1).tcl constraints/$(1).sdc $(ocv_inputs)
 	$$(write_stamp)
 
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/work/$(1)/views.stamp
 	@mkdir -p $$(@D)
-	$$(call run_openroad,$(1),handoff,$(HANDOFF)/work/$(1)/$$*.log,$(call handoff_env,$(1)) CORNER=$$* VIEWS=liberty)
+	$$(call run_openroad,$(1),handoff,$(HANDOFF)/work/$(1)/$$*.log,$(call handoff_env,$(1)) CORNER=$$* VIEWS=liberty $(ocv_env))
 
 $(HANDOFF)/work/$(1)/$(1).lef $(HANDOFF)/work/$(1)/$(1).notch: $(HANDOFF)/$(1)/$(1)_SS.lib
 

@@ -21,13 +21,15 @@ if {$::env(VIEWS) eq "netlist"} {
   exit
 }
 
-# timing model, one corner a session, written as views.tcl writes the slice's
+# timing model, one corner a session, written as views.tcl writes the slice's: check arcs with the level's
+# on-chip variation, delay arcs nominal, the slices read through views with their delay arcs derated
+source flow/scripts/ocv_views.tcl
 read_spef $out/final.spef
 set ::timing_model 1
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 read_spef $out/final.spef
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+write_ocv_view $handoff/${design}_$corner.lib $out/final.spef $work/ocv/$corner
 if {$corner ne "SS"} {
   exit
 }

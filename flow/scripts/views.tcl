@@ -1,5 +1,6 @@
 set load_from $::env(OUT)/final.odb
 source flow/scripts/load.tcl
+source flow/scripts/ocv_views.tcl
 
 # One corner a session, so that each view keeps its own clock-to-output. The SDC leaves out the port
 # drivers here, which would otherwise be counted into every arc of the model. The parasitics come before
@@ -14,8 +15,9 @@ read_spef $out/final.spef
 # the quad delivers there. The quad's own clock-pin check holds every slice to it.
 set_input_transition $clock_pin_transition [get_ports clk_core]
 
+# the view's check arcs carry the slice's own on-chip variation, its delay arcs stay nominal (ocv_views.tcl)
 file mkdir $out/abstract
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/abstract/${design}_$corner.lib
+write_ocv_view $out/abstract/${design}_$corner.lib $out/final.spef $out/abstract/ocv/$corner
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef
 }
