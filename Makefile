@@ -66,8 +66,8 @@ $(addprefix scan-sim-,$(LEVELS)): scan-sim-%:
 
 # the project's own sign-off scripts; CHECK_STAGE=place holds the placed databases to the targets
 CHECK_STAGE ?= final
-OWN_CHECKS := xcheck xcheck-netlist targets irsplit flat-timing clock-pins floorplan bumps lef sdc
-.PHONY: checks $(addprefix check-,$(OWN_CHECKS)) check-flat-timing-estimate check-spef-stitch
+OWN_CHECKS := xcheck xcheck-netlist targets irsplit flat-timing clock-pins floorplan bumps lef sdc views
+.PHONY: checks $(addprefix check-,$(OWN_CHECKS)) check-flat-timing-estimate check-spef-stitch check-views check-views-bad
 
 checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -106,6 +106,14 @@ check-sdc:
 
 check-sdc-bad:
 	python3 tests/cases/sdc_check/sdc_test.py --build $(BUILD) --work $(BUILD)/checks/sdc_bad
+
+# the slices' and the quad's timing views against flat timing and the quad's own analysis, and the same check
+# on views written the old way (without the levels' on-chip variation), which must fail
+check-views:
+	python3 tests/checks/view_check.py --build $(BUILD) --work $(BUILD)/checks/views
+
+check-views-bad:
+	python3 tests/cases/view_check/bad_views.py --build $(BUILD) --work $(BUILD)/checks/views_bad
 
 check-clock-pins:
 	python3 tests/checks/clock_pins.py --build $(BUILD) --work $(BUILD)/checks/clock_pins
