@@ -63,9 +63,7 @@ Every transfer between ``clk_axi`` and ``clk_core`` passes a request and acknowl
 
 Each slice's ``clk_core`` pin is driven by a ``BUFx12`` of its own, placed beside the pin. The slice's timing views are written for a transition of 35 ps at that pin (``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``), because a view's clock arcs do not change with the edge at the clock pin, and the slower edge of a distant driver delays the slice's own tree by up to 35 ps more than the view shows. Every slice's pin must stay at or below that transition at SS, TT and FF in both modes, which ``make check-clock-pins`` measures on the routed quad. The tree builder balances the slices' pins against the top's registers with the inner insertion delay from the slice's view, and the clock stage puts each pin buffer on the leaf net that drove the pin, so the tree above keeps the builder's balance. The builder still clocks the slices' registers 60 to 100 ps ahead of the top's mean at SS (run 016, flat timing), while the quad's port budgets count from the top's mean and the slice's own budgets allow 30 ps between the two. The clock stage therefore puts ``BUFx4`` delay buffers in front of each pin buffer, beside it, until the pin's arrival plus the slice's mean inner insertion delay (the mean of the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``) lies within 30 ps of the top's mean register arrival, on placement parasitics at SS. A second hold repair pass follows, since the first stops with a few input paths into the acquire queue still short (run 018).
 
-The slice's timing views carry no on-chip variation from inside the slice, because OpenSTA's model writer ignores derates. The quad therefore gives each slice's clock pin a hold uncertainty of 25 ps, which adds 5% of the slice's inner paths (the 290 ps clock path of the slow view's latest register and 50 ps of input path) to the clock's 8 ps. An uncertainty on a pin replaces the clock's, so the pins restate the 38 ps of setup. Setup takes no added margin, because a setup uncertainty of that size (5% of 290 ps and of the 550 ps path from ``rel_valid``, 43 ps) left inputs that the top's hold repair could no longer fit between setup and hold. Setup into the slices is judged by flat timing, where it is open (review row P3).
-
-Flat timing of the quad derates the slices' own cells and needs no such margin.
+The routed levels' timing views carry the sign-off's on-chip variation in their check arcs. OpenSTA's model writer ignores derates, so ``flow/scripts/ocv_views.tcl`` writes each view twice in its corner's session: once from the kit's libraries and the extracted parasitics, and once from copies that hold the derates (``flow/kit/ocv.py``): the kit's delay tables scaled by 1.05 and 0.95 (the macros by 1.10 and 0.90) read as ``-max`` and ``-min`` libraries, the SPEF's resistances scaled the same way, and each slice inside the quad read through a copy of its view with the delay arcs scaled, as the quad derates them. ``flow/scripts/view_merge.py`` keeps the second model's setup and hold arcs (late data and early clock, early data and late clock) and the first model's clock-to-output and clock tree arcs, which the parent derates with its own global derate as any cell's delays; the two models must have one skeleton. The quad's clock pins of the slices therefore take the clock's own 8 ps of hold uncertainty, where 25 ps made up for views without the slices' variation: at each slice input the quad's hold slack through the views is below flat timing's (``make check-views``, which compares the views with flat timing and with the quad's own analysis).
 
 The quad's tree is built without the builder's non-default rule on its root nets (``clock_ndr none`` in ``flow/levels/rae_quad.tcl``). With double spacing, the acquire queue's gated-clock roots and the replay buffer's register file with its own M6 straps left M6 and via violations that detailed routing did not remove (runs 023 and 026). Without it the quad routed clean in 17 iterations (run 028); the builder's wire model does not read the rule, so the tree and its arrivals are the same. The slice keeps the builder's default.
 
