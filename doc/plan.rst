@@ -63,7 +63,9 @@ Every transfer between ``clk_axi`` and ``clk_core`` passes a request and acknowl
 
 Each slice's ``clk_core`` pin is driven by a ``BUFx12`` of its own, placed beside the pin. The slice's timing views are written for a transition of 35 ps at that pin (``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``), because a view's clock arcs do not change with the edge at the clock pin, and the slower edge of a distant driver delays the slice's own tree by up to 35 ps more than the view shows. Every slice's pin must stay at or below that transition at SS, TT and FF in both modes, which ``make check-clock-pins`` measures on the routed quad. The tree builder balances the slices' pins against the top's registers with the inner insertion delay from the slice's view, and the clock stage puts each pin buffer on the leaf net that drove the pin, so the tree above keeps the builder's balance. The builder still clocks the slices' registers 60 to 100 ps ahead of the top's mean at SS (run 016, flat timing), while the quad's port budgets count from the top's mean and the slice's own budgets allow 30 ps between the two. The clock stage therefore puts ``BUFx4`` delay buffers in front of each pin buffer, beside it, until the pin's arrival plus the slice's mean inner insertion delay (the mean of the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``) lies within 30 ps of the top's mean register arrival, on placement parasitics at SS. A second hold repair pass follows, since the first stops with a few input paths into the acquire queue still short (run 018).
 
-The routed levels' timing views carry the sign-off's on-chip variation in their check arcs. OpenSTA's model writer ignores derates, so ``flow/scripts/ocv_views.tcl`` writes each view twice in its corner's session: once from the kit's libraries and the extracted parasitics, and once from copies that hold the derates (``flow/kit/ocv.py``): the kit's delay tables scaled by 1.05 and 0.95 (the macros by 1.10 and 0.90) read as ``-max`` and ``-min`` libraries, the SPEF's resistances scaled the same way, and each slice inside the quad read through a copy of its view with the delay arcs scaled, as the quad derates them. ``flow/scripts/view_merge.py`` keeps the second model's setup and hold arcs (late data and early clock, early data and late clock) and the first model's clock-to-output and clock tree arcs, which the parent derates with its own global derate as any cell's delays; the two models must have one skeleton. The quad's clock pins of the slices therefore take the clock's own 8 ps of hold uncertainty, where 25 ps made up for views without the slices' variation: at each slice input the quad's hold slack through the views is below flat timing's (``make check-views``, which compares the views with flat timing and with the quad's own analysis).
+The routed levels' timing views carry the sign-off's on-chip variation in their check arcs. OpenSTA's model writer ignores derates, so ``flow/scripts/ocv_views.tcl`` writes each view twice in its corner's session. The first model comes from the kit's libraries and the extracted parasitics. The second comes from copies that hold the derates (``flow/kit/ocv.py``), which are the kit's delay tables scaled by 1.05 and 0.95 (the macros by 1.10 and 0.90) read as ``-max`` and ``-min`` libraries, the SPEF with its resistances scaled the same way, and each slice inside the quad read through a copy of its view with the delay arcs scaled as the quad derates them. ``flow/scripts/view_merge.py`` keeps the second model's setup and hold arcs (late data and early clock, early data and late clock) and the first model's clock-to-output arcs, which the parent derates with its own derate, and it writes a header that states what the view leaves out.
+
+Two parts stay out of such a view, and the parent adds them as the header prescribes. A clock-to-output arc holds the latest path to its output, while the earliest path can be 15 to 25 ps shorter, so the parent derates the view's early delays by 0.90 in place of 0.95. The setup arcs into a slice read up to 10 ps optimistic against flat timing, from the clock pin's edge (the views are written for 35 ps, and the quad delivers about 21 ps) and the pins' parasitics, so the quad gives the slices' clock pins 43 ps of setup uncertainty, 5 ps over the clock's. Hold uncertainty at those pins is the clock's 8 ps, where 25 ps made up for views without the slices' variation. ``make check-views`` holds each view with these additions to flat timing across every slice's edge and at every slice input, and the quad's hand-off view to the quad's own analysis at each port group. A view that reads more than 5 ps optimistic fails the check. A pessimistic difference is printed, and the run record names its cause. Flat timing stays the judge of the paths across the slices' edges.
 
 The quad's tree is built without the builder's non-default rule on its root nets (``clock_ndr none`` in ``flow/levels/rae_quad.tcl``). With double spacing, the acquire queue's gated-clock roots and the replay buffer's register file with its own M6 straps left M6 and via violations that detailed routing did not remove (runs 023 and 026). Without it the quad routed clean in 17 iterations (run 028); the builder's wire model does not read the rule, so the tree and its arrivals are the same. The slice keeps the builder's default.
 

@@ -12,7 +12,7 @@ the derate themselves (flow/scripts/views.tcl and handoff.tcl, doc/plan.rst):
                             early net derates; the wire delays scale with it, as the sign-off's net derate
                             scales them
   ocv.py view IN DIR        DIR/late/NAME and DIR/early/NAME of a block's view IN: its delay arcs (cell_rise,
-                            cell_fall) scaled by the late and early cell derates, as its parent derates them;
+                            cell_fall) scaled by the late and early derates that its parent gives the block;
                             its check arcs as written, since they carry the block's own variation already
 
 The factors are those of constraints/rae_slice.sdc and rae_quad.sdc; check_sdc() below holds them to it.
@@ -24,6 +24,7 @@ from concurrent.futures import ProcessPoolExecutor
 
 CELLS = {"late": 1.05, "early": 0.95}
 MACROS = {"late": 1.10, "early": 0.90}
+BLOCKS = {"late": 1.05, "early": 0.90}
 NETS = CELLS
 CORNERS = ("SS", "TT", "FF")
 SDCS = ("constraints/rae_slice.sdc", "constraints/rae_quad.sdc")
@@ -37,12 +38,14 @@ def check_sdc():
     """The factors here must be the sign-off's, as the SDCs state them."""
     for sdc in SDCS:
         if not os.path.exists(sdc):
-            continue
+            sys.exit(f"ocv.py: no {sdc}")
         text = open(sdc).read()
         wanted = [(r"set_timing_derate -early 0\.95\s*$", "cells and nets early 0.95"),
                   (r"set_timing_derate -late 1\.05\s*$", "cells and nets late 1.05"),
                   (r"set_timing_derate -early -cell_delay 0\.90 ", "macros early 0.90"),
                   (r"set_timing_derate -late -cell_delay 1\.10 ", "macros late 1.10")]
+        if sdc.endswith("rae_quad.sdc"):
+            wanted.append((r"set_timing_derate -early -cell_delay 0\.90 \[get_lib_cells \*/rae_slice\]", "slice views early 0.90"))
         for pattern, what in wanted:
             if not re.search(pattern, text, re.M):
                 sys.exit(f"ocv.py: {sdc} no longer states {what}; bring the factors here to it")
@@ -143,7 +146,7 @@ if __name__ == "__main__":
             spef(sys.argv[2], os.path.join(sys.argv[3], side + ".spef"), factor)
     elif len(sys.argv) == 4 and sys.argv[1] == "view":
         check_sdc()
-        for side, factor in CELLS.items():
+        for side, factor in BLOCKS.items():
             os.makedirs(os.path.join(sys.argv[3], side), exist_ok=True)
             target = os.path.join(sys.argv[3], side, os.path.basename(sys.argv[2]))
             source, tables = scale_liberty((sys.argv[2], target, factor))

@@ -3,13 +3,14 @@
 
 1. Each slice's edge: the worst setup (SS) and hold (SS, FF) path into and out of each of the four slices, in
    flat timing (the quad with its slices flattened, sign-off's netlists and parasitics) against the quad's own
-   analysis of the routed quad through the slices' views. The SDC's hold uncertainty at the slices' clock pins
-   is set back to the clock's own in the quad's analysis, so that the views themselves are measured.
+   analysis of the routed quad through the slices' views, with what the views' headers prescribe (an early
+   derate on the view's cell, more setup uncertainty at its clock pin), as the quad's SDC sets it.
 2. The quad's hand-off views: the worst setup and hold slack (SS, FF) of each port group (sl*, tkn_*, dl_*,
    axi_*) and direction, through one instance of the handed-off view under the quad's func constraints, against
    the quad's own analysis of the routed quad. The view has no reference registers, so both take the port
    budgets at the clock ports, moved by the early and late arrival at each reference register in the quad's own
-   analysis, and both leave the ports undriven, as the view was written (an ideal edge at its clock pins).
+   analysis, and both leave the ports undriven, as the view was written (an ideal edge at its clock pins). The
+   view's cell takes the early derate that its header prescribes.
    The quad's own slack with the budgets at the reference registers is printed beside them: it differs by the
    common clock path that the reference shares with each register (clock reconvergence), which no view carries.
 3. Every slice input's hold slack (SS, FF), the worst path from outside the slice at each endpoint inside it in
@@ -17,7 +18,8 @@
    optimistic than flat timing by more than LIMIT ps. The largest difference is what a hold uncertainty at the
    slices' clock pins would have to add to the clock's.
 
-Every pair must agree within LIMIT ps. Anything that cannot be computed fails the check.
+A view that reads more optimistic than its analysis by over LIMIT ps fails; one that reads more pessimistic is
+printed as such, and the run record names the cause. Anything that cannot be computed fails the check.
 """
 
 import argparse
@@ -66,11 +68,21 @@ def clock_uncertainty(path):
     text = open(path).read()
     found = {}
     for side in ("setup", "hold"):
-        match = re.search(rf"^\s*set_clock_uncertainty -{side} (\S+) \[all_clocks\]", text, re.MULTILINE)
+        match = re.search(rf"^\s*set_clock_uncertainty -{side} (\S+) \[get_pins u_slice\*/clk_core\]", text, re.MULTILINE)
         if not match:
-            raise Miss(f"{path} sets no {side} uncertainty on all clocks")
+            raise Miss(f"{path} sets no {side} uncertainty at the slices' clock pins")
         found[side] = match[1]
     return found
+
+
+def prescribed_derate(view):
+    """The early derate that a view's header asks its reader to give the view's cell."""
+    with open(view) as handle:
+        head = handle.read(4000)
+    match = re.search(r"set_timing_derate -early -cell_delay (\S+)\)", head)
+    if not match:
+        raise Miss(f"{view} prescribes no early derate in its header")
+    return match[1]
 
 
 def wrapper_netlist(view, path):
@@ -177,7 +189,8 @@ def main():
             extra = dict(SDC=os.path.abspath(SDC), REFERENCES=" ".join(
                 f"{clock} {{min {times['min']} max {times['max']}}}" for clock, times in references.items()))
             if mode == "wrapper":
-                extra.update(QUAD_VIEW=os.path.abspath(os.path.join(quad_views, f"rae_quad_{corner}.lib")), NETLIST=netlist)
+                view = os.path.abspath(os.path.join(quad_views, f"rae_quad_{corner}.lib"))
+                extra.update(QUAD_VIEW=view, NETLIST=netlist, VIEW_EARLY=prescribed_derate(view))
             else:
                 extra.update(DATABASE=os.path.abspath(database), SPEF=os.path.abspath(views["rae_quad"][1][corner]),
                              ABSTRACT=os.path.abspath(os.path.join(slice_views, f"rae_slice_{corner}.lib")),
@@ -249,8 +262,8 @@ def main():
         edges, ports, references, pins = results[corner]
         for (kind, slice_name, direction), row in sorted(edges.items()):
             difference = row["view"] - row["flat"]
-            flag = "" if abs(difference) <= LIMIT else "  MISS"
-            if flag:
+            flag = "" if abs(difference) <= LIMIT else "  MISS" if difference > 0 else "  pessimistic"
+            if flag == "  MISS":
                 misses.append(f"{corner} {kind} {direction} {slice_name}: view {row['view']:+.1f} ps, flat {row['flat']:+.1f} ps")
             lines.append(f"{corner:6} {kind:6} {slice_name:16} {direction:4} {row['path'][:84]:84} {row['flat']:9.1f} "
                          f"{row['view']:9.1f} {difference:+7.1f}{flag}")
@@ -260,8 +273,8 @@ def main():
                     misses.append(f"{corner} {kind} {group} {direction}: ports in one analysis only")
                 continue
             difference = row["view"] - row["own"]
-            flag = "" if abs(difference) <= LIMIT else "  MISS"
-            if flag:
+            flag = "" if abs(difference) <= LIMIT else "  MISS" if difference > 0 else "  pessimistic"
+            if flag == "  MISS":
                 misses.append(f"{corner} {kind} {group} {direction}: quad view {row['view']:+.1f} ps, own {row['own']:+.1f} ps")
             lines.append(f"{corner:6} {kind:6} {'quad ' + group:16} {direction:4} "
                          f"{'ports ' + group + ' ' + direction + 'puts (with budgets at the reference registers: ' + format(row['reference'], '.1f') + ')':84} "
@@ -294,7 +307,8 @@ def main():
         print(f"view_check: MISS: {miss}")
     worst = max([abs(r["view"] - r["flat"]) for c in CORNERS for r in results[c][0].values()] +
                 [abs(r["view"] - r["own"]) for c in CORNERS for r in results[c][1].values() if r["own"] is not None and r["view"] is not None])
-    print(f"CHECK views {'FAIL' if misses else 'PASS'} worst difference {worst:.1f} ps, {len(misses)} over {LIMIT:.0f} ps")
+    print(f"CHECK views {'FAIL' if misses else 'PASS'} worst difference {worst:.1f} ps, {len(misses)} more optimistic "
+          f"than the analysis by over {LIMIT:.0f} ps")
     return 1 if misses else 0
 
 

@@ -177,13 +177,6 @@ if {$mode eq "own"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   read_spef $::env(SPEF)
-  # The SDC's hold uncertainty at the slices' clock pins makes up for views without the slices' variation;
-  # the check measures the views, so it is set back to the clock's own here.
-  foreach pin [get_pins -quiet u_slice*/clk_core] {
-    puts "VIEW own pin_uncertainty [get_full_name $pin] $::env(PIN_HOLD) (SDC's restated to the clock's)"
-  }
-  set_clock_uncertainty -setup $::env(PIN_SETUP) [get_pins u_slice*/clk_core]
-  set_clock_uncertainty -hold $::env(PIN_HOLD) [get_pins u_slice*/clk_core]
 
   # the port budgets' reference registers, early and late arrival of their rising clock
   sta::worst_slack_cmd max
@@ -306,6 +299,7 @@ if {$mode eq "wrapper"} {
   read_verilog $::env(NETLIST)
   link_design quad_wrapper
   read_shifted_sdc
+  set_timing_derate -early -cell_delay $::env(VIEW_EARLY) [get_lib_cells */rae_quad]
   port_groups $kinds
   exit
 }

@@ -25,6 +25,17 @@ def write_view(build, level, corner, slice_views, view, log):
     if result.returncode != 0 or not os.path.isfile(view):
         sys.exit(f"bad_views: no old-style {level} view at {corner}, log in {log}")
 
+    # the current view's header, so that the old arcs are the one difference
+    current = os.path.join(build, "rae_slice", "abstract") if level == "rae_slice" else os.path.join(build, "handoff", level)
+    with open(os.path.join(current, f"{level}_{corner}.lib")) as handle:
+        text = handle.read()
+    if not text.startswith("/*") or "*/" not in text:
+        sys.exit(f"bad_views: the current {level} view at {corner} has no header")
+    with open(view) as handle:
+        arcs = handle.read()
+    with open(view, "w") as handle:
+        handle.write(text[:text.index("*/") + 2] + "\n" + arcs)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
