@@ -1,21 +1,9 @@
 #!/usr/bin/env python3
-"""Derived copies of the run-time kit's Liberty and of a level's SPEF that carry the sign-off's on-chip variation.
+"""Copies of the kit's Liberty, of a level's SPEF and of a block's view that hold the sign-off's derates.
 
-The model writer ignores set_timing_derate, so the views are written from libraries and parasitics that hold
-the derate themselves (flow/scripts/views.tcl and handoff.tcl, doc/plan.rst):
-
-  ocv.py liberty KIT DEST   DEST/{late,early}/{SS,TT,FF}/*.lib and DEST/{late,early}/{SS,TT,FF}.list: every
-                            cell_rise and cell_fall table of the kit scaled by the sign-off's late and early
-                            cell derates (the typical-only macros by theirs); transition and constraint tables
-                            as they are, as set_timing_derate without -cell_check leaves checks alone
-  ocv.py spef IN DIR        DIR/late.spef and DIR/early.spef: every resistance of IN scaled by the late and
-                            early net derates; the wire delays scale with it, as the sign-off's net derate
-                            scales them
-  ocv.py view IN DIR        DIR/late/NAME and DIR/early/NAME of a block's view IN: its delay arcs (cell_rise,
-                            cell_fall) scaled by the late and early derates that its parent gives the block;
-                            its check arcs as written, since they carry the block's own variation already
-
-The factors are those of constraints/rae_slice.sdc and rae_quad.sdc; check_sdc() below holds them to it.
+  ocv.py liberty KIT DEST   the kit's delay tables scaled late and early, into DEST/{late,early}/
+  ocv.py spef IN DIR        IN's resistances scaled late and early, into DIR/{late,early}.spef
+  ocv.py view IN DIR        a block view's delay arcs scaled as its parent derates them, into DIR/{late,early}/
 """
 import os
 import re

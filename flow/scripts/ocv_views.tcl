@@ -1,13 +1,6 @@
-# Timing views that carry the sign-off's on-chip variation, for views.tcl (the slice) and handoff.tcl (the
-# quad). The model writer ignores set_timing_derate, so a level is written twice in its corner's session:
-# once as before, from the kit's libraries and the extracted parasitics, and once from copies that hold the
-# derates themselves (flow/kit/ocv.py): the kit's libraries with their delay tables scaled by the late
-# factors read as -max and by the early ones as -min, the SPEF with its resistances scaled the same way,
-# and each hard block's view with its delay arcs scaled, since the parent derates those, and its check arcs
-# as written, since they carry the block's own variation. With -max and -min libraries the writer takes
-# late data and early clock into each setup arc and early data and late clock into each hold arc.
-# view_merge.py then keeps the check arcs of the second model and every delay arc of the first, which the
-# parent derates with its own global derate as it does any cell's delays.
+# The model writer ignores set_timing_derate, so a level's view is written twice in its corner's session,
+# from the kit's libraries and from copies that hold the derates (flow/kit/ocv.py) read as -max and -min.
+# view_merge.py keeps the check arcs of the second model and the delay arcs of the first.
 
 # write_ocv_view VIEW SPEF WORK: writes VIEW for the loaded level and corner, with its work files in WORK
 proc write_ocv_view {view spef work} {

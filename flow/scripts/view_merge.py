@@ -1,17 +1,7 @@
 #!/usr/bin/env python3
-"""Merges a level's two timing models into the view that its parent reads.
+"""Merges a level's nominal and derated timing models into its view.
 
   view_merge.py NOMINAL DERATED OUT
-
-Both models are written by write_timing_model in one session (flow/scripts/views.tcl, handoff.tcl): NOMINAL
-from the kit's libraries and the extracted parasitics, DERATED from the libraries and parasitics that carry
-the sign-off's on-chip variation (flow/kit/ocv.py), late ones as -max and early ones as -min. The view takes
-its check arcs (setup, hold, recovery, removal and the like) from DERATED, so that they hold the level's own
-variation, and every other arc (clock to output, clock tree paths) from NOMINAL, because the parent derates
-those itself as it does any cell's delays.
-
-The two models must have one skeleton: the same lines in the same order, apart from the numbers in their
-values() tables. Anything else fails the merge.
 """
 import re
 import sys

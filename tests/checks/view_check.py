@@ -1,26 +1,6 @@
 #!/usr/bin/env python3
-"""The timing views against the analyses that they stand for, in func mode.
-
-1. Each slice's edge: the worst setup (SS) and hold (SS, FF) path into and out of each of the four slices, in
-   flat timing (the quad with its slices flattened, sign-off's netlists and parasitics) against the quad's own
-   analysis of the routed quad through the slices' views, with what the views' headers prescribe (an early
-   derate on the view's cell, more setup uncertainty at its clock pin), as the quad's SDC sets it.
-2. The quad's hand-off views: the worst setup and hold slack (SS, FF) of each port group (sl*, tkn_*, dl_*,
-   axi_*) and direction, through one instance of the handed-off view under the quad's func constraints, against
-   the quad's own analysis of the routed quad. The view has no reference registers, so both take the port
-   budgets at the clock ports, moved by the early and late arrival at each reference register in the quad's own
-   analysis, and both leave the ports undriven, as the view was written (an ideal edge at its clock pins). The
-   view's cell takes the early derate that its header prescribes.
-   The quad's own slack with the budgets at the reference registers is printed beside them: it differs by the
-   common clock path that the reference shares with each register (clock reconvergence), which no view carries.
-3. Every slice input's hold slack (SS, FF), the worst path from outside the slice at each endpoint inside it in
-   flat timing, against the slack at the slice's pin in the quad's own analysis: the view must not be more
-   optimistic than flat timing by more than LIMIT ps. The largest difference is what a hold uncertainty at the
-   slices' clock pins would have to add to the clock's.
-
-A view that reads more optimistic than its analysis by over LIMIT ps fails; one that reads more pessimistic is
-printed as such, and the run record names the cause. Anything that cannot be computed fails the check.
-"""
+"""The slices' and the quad's timing views against flat timing and the quad's own analysis, in func mode
+(tests/checks/README.rst, section Timing views)."""
 
 import argparse
 import concurrent.futures

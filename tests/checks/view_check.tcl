@@ -1,8 +1,3 @@
-# Sessions of view_check.py, one corner each; MODE names the session:
-#   flat     sta: the quad with its four slices flattened, the worst setup and hold path across each slice's edge
-#   own      openroad: the routed quad through the slices' views, the same paths and each port group's worst slack
-#   wrapper  sta: one instance of the quad's hand-off view under the quad's constraints, each port group's worst slack
-# Every result is a line "VIEW ...", times in the session's unit.
 set mode $::env(MODE)
 set kinds $::env(KINDS)
 suppress_msg 1212

@@ -1,6 +1,4 @@
-# A view written the old way, for view_check's bad case: plain write_timing_model from the kit's libraries
-# and the extracted parasitics, without the level's on-chip variation. The quad's is written through the
-# old-style slice views in SLICE_VIEWS. LEVEL, KIT, OUT, CORNER and VIEW name the rest.
+# plain write_timing_model without the level's on-chip variation, the quad through the old-style slice views
 set design $::env(LEVEL)
 set kit $::env(KIT)
 set out $::env(OUT)
