@@ -33,6 +33,12 @@ set place_density 0.60
 set routing_layers M2-M6
 set setup_margin 0
 
+# ECO on the routed database
+# Hold inside the slice reads 4 to 6 ps worse in flat timing at the quad than in the slice's own sign-off,
+# so the slice's ECO repairs hold under 6 ps, to 9 ps.
+set eco_hold_floor 6.0
+set eco_hold_margin 9.0
+
 # timing views
 # the edge at clk_core that the quad delivers, in ps, and at which the views are written
 set clock_pin_transition 35

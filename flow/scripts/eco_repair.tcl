@@ -17,6 +17,10 @@ set slew_margin 5
 set cap_margin 5
 set hold_floor 0.0
 set hold_margin 3.0
+if {[info exists eco_hold_floor]} {
+  set hold_floor $eco_hold_floor
+  set hold_margin $eco_hold_margin
+}
 # a test may raise the floor to make the stage repair and route on a database that misses nothing
 if {[info exists ::env(ECO_HOLD_FLOOR)]} {
   set hold_floor $::env(ECO_HOLD_FLOOR)

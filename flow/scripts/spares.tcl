@@ -231,17 +231,25 @@ foreach group $groups {
         $iterm connect $tie_net
       }
     }
-    if {$kind ne "dff"} {
-      $inst setDoNotTouch 1
-    }
     puts $report [format "%s %s %.3f %.3f" [$inst getName] [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr x [$master getWidth]
   }
-  $tie_net setDoNotTouch 1
   incr index
 }
 close $report
+
+# supplies first, since a dont_touch cell's pins can no longer be connected
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_dff [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_net [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 set cells 0
 foreach inst [$block getInsts] {
