@@ -16,6 +16,7 @@ help:
 	@echo "make ci             what .ci/run runs"
 	@echo "make signoff        every level from a clean checkout to GDS, sign-off, hand-off views and own checks"
 	@echo "make handoff        hand-off views of both levels under build/handoff"
+	@echo "make metal-eco      ECO_CHANGE=FILE on ECO_BASE's routed slice, with spares only, to GDS and sign-off"
 
 # protocol and pipeline models
 model:
@@ -42,6 +43,7 @@ check-bench-exit:
 -include flow/flow.mk
 -include flow/back.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # what CI runs on every landing
 ci:
