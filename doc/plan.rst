@@ -413,7 +413,7 @@ The top is an L around the die's L2 crossbar switch, which occupies the notch at
 
 The width is three slices (3 x 131.328 um), the 12 um AXI4-Lite channel and the 5.184 um that the slices keep from each outer edge for port buffers, which gives 416.352 um. The mirrored slices stand 0.024 um further west to keep their M5 pins on the tracks, so the channel is 11.976 um wide and the east margin 5.208 um. ``u_slice1`` and ``u_slice2`` abut, and their own 1.08 um core margins separate their cells. The height is two slices (2 x 87.48 um), the 9.99 um channel between the rows and two margins of 5.13 um, which gives 195.21 um. The margins and the channel are 5 and 10 um taken to the 0.432 um grid in x and to whole rows of 0.27 um in y. The die is 81,276.1 um2, of which the notch takes 199.92 x 92.61 um and the L keeps 62,761.5 um2. The channel between the rows carries the horizontal top wiring across the L (about 60 nets, among them the token ports of ``u_slice0`` to ``u_slice2`` and their clock, reset and scan branches) on 208 M4 and 156 M6 tracks, and holds the far slice's token repeater beside ``u_slice2``'s token pins. Every plain channel is at most 12 um wide.
 
-The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In the released run 028 the top has 23,887 placed cells with 3,840.8 um2, and sign-off counts 63.1% of the core rows used, slices included. The split by region was counted on run 013 (23,644 placed cells with 3,807.6 um2) and not again: the elbow holds 17,916 of them with 2,956.5 um2, which with the register files fills 47% of its core, and the rest stand in the channel between the rows (3,982 cells), the AXI4-Lite channel (1,331) and the outer margins (415), and sign-off counted 63.0% of the core rows used. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
+The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In release 1.0 (run 028) the top has 23,887 placed cells with 3,840.8 um2, and sign-off counts 63.1% of the core rows used, slices included. Run 032, the clean run of the spare cells and the new views, places 23,944 cells with 3,850.4 um2, 290 of them spares. The elbow holds 18,057 of them with 2,983.6 um2, which with the register files fills 47.3% of its 7,401 um2, and the rest stand in the channel between the rows (4,008 cells), the AXI4-Lite channel (1,268) and the outer margins (611), as ``runs/regions.py`` counts them by the centre of each cell. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
 
 Slices ``u_slice0`` to ``u_slice2`` have their slice ports on the south (die) edge and ``u_slice3`` (MX) on the north edge. The token ports of all four slices face the channel between the rows. The token ports of the top are on the notch's west edge and the die-link ports on its south edge next to the elbow. Top signals use M1 to M7, and only the channels carry horizontal top wiring across the L.
 
@@ -544,7 +544,7 @@ The configurations are ``signoff/rae_slice.toml`` and ``signoff/rae_quad.toml``,
 
 The limits also bound the static IR drop (0.6% for the slice, 1.9% for the top) and the routing layers (M6 for the slice, M7 for signals and M9 for supply at the top). Timing, power and IR figures that rest on the macros are estimates, because the macro views are typical only.
 
-After detailed routing each level passes a scripted ECO stage on the routed database (``flow/scripts/eco.tcl``, ``eco_apply.tcl`` and ``eco_repair.tcl``, driven by ``eco_repair.sh``) before fill and GDS. It times the routed layout on its own extraction at SS and FF. First it swaps cells on the setup paths under 5 ps from RVT to LVT and from LVT to SLVT, which keeps every footprint and wire, and fails if hold gets worse. Then it repairs what a swap cannot mend, and only where something misses: a slew or capacitance over its Liberty limit, by buffers and sizing (``repair_design``, to the limits less 5%), and hold under zero at either corner, by hold buffers (``repair_timing -hold``, to 3 ps). The slice repairs hold under 6 ps, to 9 ps (``eco_hold_floor`` and ``eco_hold_margin`` in ``flow/levels/rae_slice.tcl``), because hold inside a slice reads 4 to 6 ps worse in flat timing at the quad than in the slice's own sign-off. Every repair costs a rerouting that takes the router about a full pass (record 009), so a level that misses nothing keeps its routing. The new and resized cells are legalized with every other cell locked. The nets on them, and on every cell within a micron of them, lose their wires and are routed again incrementally. When the detailed router stops on a pin that has lost its access (DRT-1231 or DRT-0073), the stage starts again from the swapped database and routes that pin's net again too, up to four attempts. Any other failure, or routing violations left after the last iteration, fails the stage. Run 019 ended on slew at four scan-enable pins (record 008), on a net that the resizer's own wire model passes while timing on the global route's parasitics reads 822 ps against 320 (record 009). The route stage therefore also buffers, after its repair at global route, every net with a load over its slew limit on those parasitics (``flow/scripts/long_nets.tcl``): loads are grouped in windows of 40 um, and each group farther than 30 um from the driver gets a ``BUFx12f`` at its centre, with repeaters every 50 um or less back toward the driver.
+After detailed routing each level passes a scripted ECO stage on the routed database (``flow/scripts/eco.tcl``, ``eco_apply.tcl`` and ``eco_repair.tcl``, driven by ``eco_repair.sh``) before fill and GDS. It times the routed layout on its own extraction at SS and FF. First it swaps cells on the setup paths under 5 ps from RVT to LVT and from LVT to SLVT, which keeps every footprint and wire, and fails if hold gets worse. Then it repairs what a swap cannot mend, and only where something misses: a slew or capacitance over its Liberty limit, by buffers and sizing (``repair_design``, to the limits less 5%), and hold under zero at either corner, by hold buffers (``repair_timing -hold``, to 3 ps). The slice repairs hold under 6 ps, to 9 ps (``eco_hold_floor`` and ``eco_hold_margin`` in ``flow/levels/rae_slice.tcl``), because hold inside a slice reads 4 to 6 ps worse in flat timing at the quad than in the slice's own sign-off. ``repair_timing`` can leave endpoints behind (RSZ-0064), as it left six of ``u_slice2``'s input pins in run 032, so the stage then puts an ``HB1xp67`` beside every endpoint still under 12 ps on its parasitics whose setup slack is over 40 ps, for up to three rounds. The margin covers the up to 11 ps by which the stage's own extraction after rerouting read those pins lower at SS (record 011). Every repair costs a rerouting that takes the router about a full pass (record 009), so a level that misses nothing keeps its routing. The new and resized cells are legalized with every other cell locked. The nets on them, and on every cell within a micron of them, lose their wires and are routed again incrementally. When the detailed router stops on a pin that has lost its access (DRT-1231 or DRT-0073), the stage starts again from the swapped database and routes that pin's net again too, up to four attempts. Any other failure, or routing violations left after the last iteration, fails the stage. Run 019 ended on slew at four scan-enable pins (record 008), on a net that the resizer's own wire model passes while timing on the global route's parasitics reads 822 ps against 320 (record 009). The route stage therefore also buffers, after its repair at global route, every net with a load over its slew limit on those parasitics (``flow/scripts/long_nets.tcl``): loads are grouped in windows of 40 um, and each group farther than 30 um from the driver gets a ``BUFx12f`` at its centre, with repeaters every 50 um or less back toward the driver.
 
 ECOs and spare cells
 --------------------
@@ -605,6 +605,6 @@ The groups are placed in three passes over the free spans of the rows, which the
      - 15 um
      - 30 um
 
-On run 030's placement the stage placed 28 groups in the slice (8 in the channels, 18 on the grid, 2 for reach) and 29 in the quad (23 in the channels and the elbow, 6 on the grid). That is 280 cells in each level, 1.48% of its standard cells, with every register within 14.4 um of a group in the slice and within 27.7 um in the quad. The cells that the groups overlap move aside by at most 0.9 um.
+In run 032 the stage placed 28 groups in the slice (8 in the channels, 18 on the grid, 2 for reach) and 29 in the quad (23 in the channels and the elbow, 6 on the grid). That is 280 cells in the slice, 1.48% of its standard cells, with every register within 14.4 um of a group, and 290 cells in the quad, 1.49%, within 26.3 um. The cells that the groups overlap move aside by at most 0.8 um in the slice and 1.0 um in the quad.
 
 The spares are placed FIRM, so no later placement, repair, clock tree or fill moves them. The logic spares, the tie cells and the tie nets are marked dont_touch, so no repair sizes or removes them. The flops are left without that mark because the tree builder stops on a dont_touch flop, and with their inputs tied and their output open no repair has a reason to touch them. Scan chains are stitched at global placement, before the spares exist, so no spare is in a chain.

@@ -17,6 +17,7 @@ set slew_margin 5
 set cap_margin 5
 set hold_floor 0.0
 set hold_margin 3.0
+set hold_fallback_margin 12.0
 if {[info exists eco_hold_floor]} {
   set hold_floor $eco_hold_floor
   set hold_margin $eco_hold_margin
@@ -77,6 +78,42 @@ if {$misses > 0} {
 if {$hold_before < $hold_floor} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# repair_timing can leave endpoints behind (RSZ-0064), the slices' input pins among them. Each endpoint
+# under 12 ps on the ECO's parasitics gets the smallest hold buffer beside its pin, for up to three
+# rounds, where its setup slack leaves room for one. The stage's own extraction after rerouting read
+# such pins up to 11 ps lower at SS than these parasitics in run 032, hence the margin.
+set hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach corner {FF SS} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $hold_fallback_margin] {
+      set pin [get_property $path endpoint]
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  set placed 0
+  foreach pin $pins {
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    if {$setup < 40.0} {
+      puts "eco_repair: [get_full_name $pin] left, setup slack $setup ps"
+      continue
+    }
+    lassign [sta::pin_location $pin] x y
+    insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
+      -location [list [expr {$x * 1e6}] [expr {$y * 1e6}]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    incr hold_buffers
+    incr placed
+  }
+  if {!$placed} {
+    break
+  }
+}
+puts "eco_repair: $hold_buffers hold buffers put in front of endpoints that repair_timing left"
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
