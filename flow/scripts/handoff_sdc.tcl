@@ -170,6 +170,10 @@ if {[regexp {set_timing_derate[^\n]* 1(\.0*)? \[} $text]} {
   error "handoff_sdc: a derate of 1 on an object, which write_sdc would leave out"
 }
 
+# A block's view is a library of its own at each corner (rae_slice_SS, _TT, _FF), and write_sdc names the
+# one that this session read, so its derates name the block's cell in any library.
+regsub -all {\[get_lib_cells \{(\w+)_(SS|TT|FF)/(\w+)\}\]} $text {[get_lib_cells {*/\3}]} text
+
 # each port budget against its clock's reference register chosen above
 set lines {}
 foreach line [split $text \n] {
