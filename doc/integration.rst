@@ -57,37 +57,43 @@ The block was built and signed off in R0 only. Its signal pins lie on the routin
 Views
 -----
 
-The flow writes these views from the routed databases.
+``make handoff``, which ``make signoff`` runs, writes every view that the chip reads into ``build/handoff/<level>/``, from the routed and signed-off databases. The slice's views there are the ones that the quad is built and signed off with. The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), and the kit has one extraction corner, so one SPEF is written.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``rae_slice``
-     - ``rae_quad``
+     - file in ``build/handoff/rae_quad/``
+     - contents
    * - GDS
-     - ``build/rae_slice/final.gds``, with the four ``fakeram_256x64`` as empty cells
-     - ``build/rae_quad/final.gds``, with the slices' GDS merged and the two register files as empty cells
-   * - DEF
-     - ``build/rae_slice/final.def``
-     - ``build/rae_quad/final.def``
-   * - netlist
-     - ``build/rae_slice/final.v``, the macros as instances
-     - ``build/rae_quad/final.v``, the slices as instances of ``rae_slice``
-   * - SPEF
-     - ``build/rae_slice/final.spef``, from the kit's one RC set
-     - ``build/rae_quad/final.spef``
+     - ``rae_quad.gds``
+     - the slices' GDS merged, the two register files as empty cells
    * - LEF abstract
-     - ``build/rae_slice/abstract/rae_slice.lef``, signal pins on M5, supply pins on M6
-     - not yet written by the flow
+     - ``rae_quad.lef``
+     - the L on layer OVERLAP with the notch free, signal pins, supply pins on M9
    * - Liberty
-     - ``build/rae_slice/abstract/rae_slice_{SS,TT,FF}.lib``, written with the routed slice's parasitics
-     - not yet written by the flow
-   * - SDC
-     - ``constraints/rae_slice.sdc``, ``rae_slice_shift.sdc``
-     - ``constraints/rae_quad.sdc``, ``rae_quad_shift.sdc``
+     - ``rae_quad_SS.lib``, ``rae_quad_TT.lib``, ``rae_quad_FF.lib``
+     - one corner each, written as described below
+   * - netlist
+     - ``rae_quad.v`` and ``rae_quad_physical.v``
+     - without and with taps, fill and supply connections
+   * - SPEF
+     - ``rae_quad.spef``
+     - the top's parasitics, the slices as blocks
+   * - SDC, mode ``func``
+     - ``rae_quad.sdc``
+     - the functional constraints
+   * - SDC, mode ``shift``
+     - ``rae_quad_shift.sdc``
+     - scan shift at the 10 ns test clock
 
-The chip places ``rae_quad``. The quad's LEF abstract and Liberty views, which the chip needs for that, are still to be written (``flow/scripts/views.tcl`` writes the slice's). Until then the outline, pins and grid below and ``final.def`` describe the block. The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+A chip team reads ``rae_quad.sdc`` for the functional mode and ``rae_quad_shift.sdc`` for scan shift. Each is plain SDC, written by ``write_sdc`` from the routed quad after the clock tree (``flow/scripts/handoff_sdc.tcl``), and it contains no ``source`` and no path. Every port budget names its clock, a ``-reference_pin`` register of the block and its value. Sign-off counts a budget from the register nearest the mean clock arrival at each corner, while one file serves every corner, so each clock's budgets count from the one register that lies nearest sign-off's at SS, TT and FF. The file's header states, as ``# reference offset`` lines, how far that register's early and late arrival lie from sign-off's at each corner. The file must be read in the block's own scope, with the kit's library names, with recovery and removal checks and gated-clock checks turned on, and with the kit's ASAP7 clock gates read without the ``when`` condition on their falling-only arc, as sign-off reads them. ``make check-sdc`` reads each file back in a plain OpenSTA session on the handed-off netlist, Liberty and SPEF and holds its worst setup and hold slack to sign-off's at SS and FF.
+
+The Liberty views carry the block's on-chip variation in their check arcs (5% on cells and nets and 10% on the typical-only register files and SRAMs), because they are written from copies of the kit's libraries and of the SPEF that hold the derates (plan, section Clocks). Their clock-to-output arcs are nominal, so that the chip's own derate applies to them as to any cell. A clock-to-output arc holds the latest path to its output, so the chip must derate the block's early delays by 0.90, not 0.95, for hold out of the block. Each file's header states this by port group.
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */rae_quad]
 
 Pins
 ----
@@ -186,7 +192,7 @@ The IR-drop figures assume supply bumps on a 40 um pitch from (20, 20), VDD wher
      - 2.5%
      - 028
 
-The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In run 013 the worst point was the token vector's register file on both nets; run 028's was not located. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
+The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In run 032 the worst point of both nets lies at the token vector's register file (x 182.4, y 158.1 um), 10.2 mV on VDD and 8.2 mV on VSS, as ``runs/regions.py`` finds it in sign-off's voltage maps. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
 
 Clocks
 ------
@@ -429,8 +435,8 @@ The groups are placed on a fine pitch in the channels between blocks, macros and
    * - ``rae_quad``
      - 29
      - 290
-     - 1.48%
-     - 27.7 um
+     - 1.49%
+     - 26.3 um
 
 A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the ``clk_core`` tree, and its reset is built from the group's ``nor2`` or ``aoi21``, as the function's registers are reset synchronously.
 

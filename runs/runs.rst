@@ -324,6 +324,46 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - slice and quad 0 router, DRC clean
      - slice SIGNOFF PASS; quad SIGNOFF PASS; every sign-off figure equal to run 028's but the RTL simulation's run time
+   * - 031
+     - 071da43
+     - both levels from the new spares stage on, ``make signoff`` on a copy of run 030's build (the quad from synthesis on the new slice views)
+     - slice sign-off; stopped in the quad's routing when run 032 started
+     - slice +21.7 (signoff)
+     - 0
+     - slice +3.8 (signoff)
+     - 0
+     - slice 0 router, DRC clean
+     - slice SIGNOFF FAIL on grid and ir: 504 supply pins of the dont_touch spares on no net, fixed in 40be7bd
+   * - 032
+     - 40be7bd
+     - both levels, ``make signoff`` in a fresh clone, with the spare cells, the views with on-chip variation and the stand-alone hand-off SDC
+     - sign-off of both levels, hand-off views, own checks, scan shift simulations (@RUNTIME032@)
+     - slice +20.0 (signoff); quad +20.7 (signoff, func SS)
+     - 0
+     - slice +11.1 (signoff); quad -10.9 (signoff, FF), 6 endpoints at ``u_slice2``'s inputs
+     - 0
+     - slice and quad 0 router, DRC clean
+     - slice SIGNOFF PASS, recorded, ``--release`` PASS; quad SIGNOFF FAIL on hold alone; @CHECKS032@
+   * - 033
+     - f163550
+     - rae_slice, the metal-only ECO stage's trial on a copy of run 032's routed slice (a spare buffer into one net), 4 threads
+     - metal-only ECO to GDS and sign-off
+     - +20.0 (signoff)
+     - 0
+     - +11.1 (signoff)
+     - 0
+     - 0 router, 3 nets rerouted, DRC clean
+     - SIGNOFF PASS, 29 checks, ``frozen`` with no cell added or moved; base-layer check PASS, 17 layers equal
+   * - 034
+     - f163550 and trial edits
+     - rae_quad, the ECO stage again on a copy of run 032's swapped database with a fallback hold buffer at each endpoint that ``repair_timing`` leaves, three trials at 4 threads
+     - ECO
+     - -19.1, +21.1, +21.2 (trials 1 to 3, the stage's own extraction)
+     - 0
+     - -4.1 SS, +2.6 FF (trials 1, 2); +9.5 SS, +7.9 FF (trial 3)
+     - 0
+     - 0 router
+     - trial 3 kept as the ECO stage's fallback; @T034VERDICT@
 
 Records
 -------
@@ -338,3 +378,4 @@ Records
 * :doc:`008-slice-clock-arrival` gives why a port path into a slice reads about 40 ps worse flat, run 018 routed to flat timing, the clock stage's window, the clean run of commit 45e69a1 with its slew miss, the trial of an ECO that buffers a routed net, and the trial of the slice padding its own inputs (runs 018 to 022).
 * :doc:`009-eco-repair` gives the clock stage's window back at 30 ps, the ECO stage's repair on the routed database, the router reading its own routing as violations, why the route stage left the scan-enable net and the long-net buffering, the clean run of commit 8539437, and the quad's routing hotspot at the replay buffer's register file (runs 023 to 027).
 * :doc:`010-clean-pass` gives the quad's clock tree without the roots' double spacing, which removed the routing hotspot, the clean run of commit 7d803aa that passed sign-off at both levels with every own check, and release 1.0 at commit 8607beb (runs 028 to 030).
+* :doc:`011-release-1-1` gives the spare cells, the timing views with on-chip variation, the stand-alone hand-off SDC, the metal-only ECO stage and its trial, and the clean run of commit 40be7bd, whose quad missed hold at six of ``u_slice2``'s input pins (runs 031 to 034).

@@ -8,52 +8,45 @@ The picture shows the routed quad top of run 028 (commit 7d803aa, made by `make 
 
 ## Status
 
-**Release 1.0 is declared at commit 8607beb.** At that commit:
+**Release 1.0, at commit 8607beb, is the current release.** Release 1.1 of the same design (four `rae_slice` copies and the `rae_quad` top, 18 macros, at 800 MHz, the RTL unchanged) is not declared: its clean run did not pass sign-off at the quad.
 
-- `signoff run --release` gave SIGNOFF PASS at both levels, on run 028's build: 29 checks at the slice and 30 at the quad.
-- CI passed: 9 of 9 steps in 24 minutes, in a fresh clone with an empty HOME.
-- Run 030 is `make signoff` from a fresh clone of 8607beb, made as a new user would. It passed at both levels, with every own check and both scan shift simulations, in 1 h 57 min.
-  - Its sign-off figures equal run 028's in every figure but the RTL simulation's run time (95 figures at the slice and 101 at the quad compared).
-  - Its own checks' verdict lines, flat clock arrivals and slice-edge paths read the same as run 028's.
+| release | commit | what changed | how to build it |
+|---|---|---|---|
+| 1.0 | 8607beb | the first signed-off release of both levels, with hand-off views and integration notes | `git checkout 8607beb`, then `make signoff` |
+| 1.1 | not declared | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the slice's ECO repairs hold under 6 ps | |
 
-Commit 8607beb differs from run 028's commit 7d803aa only in documents, excerpts, the picture and the recorded figures. Nothing is open against the release.
+Run 032 is `make signoff` from a fresh clone of commit 40be7bd into an empty build folder, with nothing merged in and no stamp set by hand. Record 011 (`runs/011-release-1-1.rst`) gives it stage by stage.
 
-Both levels are **signed off in one clean run**. Run 028 is `make signoff` from a fresh clone of commit 7d803aa into an empty build folder, with nothing merged in and no stamp set by hand. It ran for 1 h 56 min and exited 0:
+- `rae_slice`: SIGNOFF PASS (28 checks), setup +20.0 ps, hold +11.1 ps. Its figures were written to `runs/signoff.csv` by `signoff run --record` on run 032's build, and `signoff run --release` passed on it (28 checks).
+- `rae_quad`: SIGNOFF FAIL on hold alone. Six of the quad's input ports of `u_slice2` (`sl2_rel_stream[1:2]`, `sl2_wn_sectors[0:3]`) miss hold at the slice's pins, by up to 10.9 ps at FF and 7.6 ps at SS, with 85 to 144 ps of setup slack on the same paths. The new slice views' hold arcs are 16 to 28 ps larger than release 1.0's at SS, while the hold uncertainty at the slices' pins came down by 17 ps. The ECO stage's `repair_timing -hold` left all six (RSZ-0064, no buffer inserted). Every other check of the quad passed (28), with setup +20.7 ps and its figures within 2% of release 1.0's.
 
-- `rae_slice`: SIGNOFF PASS (28 checks).
-- `rae_quad`: SIGNOFF PASS (29 checks).
-- `signoff/pending` is empty.
-- Every own check passed: four-state simulation of RTL and netlists, targets, IR split, flat timing, clock pins, floorplan, bump array and the quad's LEF.
-- Both scan shift simulations passed: 2 chains in the slice and 10 in the quad.
+What the work toward release 1.1 changes, all in the repository:
 
-The figures of both levels were written to `runs/signoff.csv` by `signoff run --record` on that build. Record 010 (`runs/010-clean-pass.rst`) gives the run stage by stage.
+- Spare cells. A spares stage after placement places groups of nine spares (INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 and a DFF) with a tie cell, denser in the channels, until every register has a group within reach (plan, section ECOs and spare cells). Run 032 placed 28 groups in the slice (280 cells, 1.48% of its standard cells, every register within 14.4 um) and 29 in the quad (290 cells, 1.49%, within 26.3 um). Each level lists its spares in `build/<level>/spares.txt`.
+- Timing views. Each level's Liberty views carry the sign-off's on-chip variation in their check arcs (5% on cells and nets, 10% on the typical-only macros). They are written from derived libraries and parasitics that `flow/kit/ocv.py` builds under `build/kit_ocv/` from the kit's files. The delay arcs stay nominal for the reader's own derate. A clock-to-output arc holds the latest path, and the setup arcs into a slice read up to 10 ps optimistic, so each view's header states by port group what the arcs leave out and what the reader adds. The quad adds both for its slices, an early derate of 0.90 on their delays and 5 ps more setup uncertainty at their clock pins, and the integration notes ask the chip for the early derate on `rae_quad`. The hold uncertainty at the slices' clock pins is down from 25 ps to the clock's 8 ps. `make check-views` holds the views to flat timing and the quad's own analysis and fails on any that reads over 5 ps optimistic.
+- Hand-off SDC. `build/handoff/<level>/<level>.sdc` (`func`) and `<level>_shift.sdc` (`shift`) are written by `write_sdc` from the routed database, every port budget with its clock, reference register and value, with no `source` and no path. `make check-sdc` reads each back in plain OpenSTA and holds its worst slack to sign-off's within 1 ps, plus the stated reference offset on a port path.
+- The metal-only ECO stage. `make metal-eco` applies a change written as netlist edits to a routed release with spares and placed cells only, routes the touched nets with every other net held, holds every layer under M1 of its GDS to the base's (`make check-base-layers`) and signs off against the base with a `[frozen]` table. Its trial on run 032's routed slice put a spare buffer into a net, routed three nets with every other net held, kept all 17 base layers and passed sign-off against the base with its `[frozen]` table (SIGNOFF PASS, 29 checks). It is in record 011 and is not released.
 
-- Closed: the specification and interface, the review table, four Murphi models (`make model`), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, the hand-off views, the integration notes, and CI.
-- RTL freeze was declared at commit 31d49eb. The one change since (commit b4bef60, the join) names the flat timing report as its reason. Bench, coverage and mutants pass on it, and equivalence and the RTL match passed on it in run 028's sign-off.
-- The quad's clock tree:
-  - Each slice's `clk_core` pin gets a `BUFx12` beside it. The slice's timing views are written for a 35 ps edge at that pin (one corner per OpenROAD session), and `make check-clock-pins` holds the slices' and register files' clock pins to their limits. In run 028 the worst is `u_slice3/clk_core` at 20.8 ps.
-  - `BUFx4` delay buffers bring the slices' registers to within 30 ps below the top's mean clock arrival.
-  - The root nets carry no double spacing. With it, the gated clocks' roots and the replay buffer's register file left M6 violations that routing did not clear in three hours (run 023). Without it, the quad routes clean in 17 iterations and 13 minutes (run 028), and the tree is built the same.
-- The route stage buffers every net that is over its slew limit on the global route's parasitics (`flow/scripts/long_nets.tcl`). This mends the scan-enable net that failed run 019: in run 028 the extracted routed wires have no slew or capacitance miss.
-- The ECO stage (plan, section Sign-off) works on the routed database:
-  - threshold swaps for setup;
-  - `repair_design` for slew and capacitance, and hold buffers for hold under zero;
-  - incremental rerouting of what changed, with retries on pins that lose their access.
-  - In run 028 it swapped 11 cells in the slice and 3 in the quad and found nothing to repair.
-- Margins: the slice's hold margin is +6.2 ps at SS in sign-off, which covers the 4 to 6 ps by which hold inside a block reads worse in flat timing. Flat timing of the whole quad in run 028 reads:
-  - setup +16 ps and hold +10 ps between registers;
-  - +2 ps setup and +11 ps hold on the port paths into the slices, judged against the quad's port budgets.
-- Across each slice's edge, the worst path into a slice reads 44.5 ps worse flat than through the slice's view, and the token path out of each slice 6.6 to 6.8 ps better. Record 008 explains the difference: the view's arcs leave out the derates inside the slice. Flat timing judges these paths, and they pass.
-- Hand-off: `make handoff` (and `make signoff`) writes into `build/handoff/<level>/` each level's GDS, LEF, Liberty at SS, TT and FF (one corner per OpenROAD session), netlists with and without physical cells, SPEF and the SDC of both modes (plain SDC written from the routed database, each port budget with its clock, reference register and value; `make check-sdc` reads it back in OpenSTA against sign-off's slack). The slice's views there are the ones the quad is built with.
-  - The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L.
-  - The kit has one extraction corner, so one SPEF is written per level.
-- CI (`bash .ci/run`, 9 steps) passed on commit 8607beb, in a fresh clone with an empty HOME (24 minutes).
+Closed, as in release 1.0 unless said otherwise:
+
+- The specification and interface, the review table, four Murphi models (`make model`), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, the hand-off views, the integration notes, and CI.
+- RTL freeze was declared at commit 31d49eb. The one change since (commit b4bef60, the join) names the flat timing report as its reason. Equivalence and the RTL match passed on it in run 032's sign-off.
+- The quad's clock tree gives each slice's `clk_core` pin a `BUFx12` beside it, and `make check-clock-pins` holds the slices' and register files' clock pins to their limits (the slices' views are written for a 35 ps edge). `BUFx4` delay buffers bring the slices' registers to within 30 ps below the top's mean clock arrival, and the root nets carry no double spacing.
+- The route stage buffers every net that is over its slew limit on the global route's parasitics (`flow/scripts/long_nets.tcl`).
+- The ECO stage on the routed database swaps thresholds for setup, repairs slew and capacitance, and repairs hold under zero at the quad and under 6 ps in the slice, then reroutes incrementally what changed (plan, section Sign-off). Since commit b351cd7 it also puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps. In run 032 it swapped 11 cells and put in 3 hold buffers in the slice, and swapped 9 cells in the quad.
+- The integration notes' worst IR point and the plan's split of the top's cells by region are from run 032 (`runs/regions.py`).
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
-- The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way. The measured sizes and why the estimate is not reached are in the plan's size table. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2).
+- The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way, and the plan's size table gives the measured sizes. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2), and the spare cells did not change them.
+- The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L. The kit has one extraction corner, so one SPEF is written per level.
+
+Open and weaknesses:
+
+- Release 1.1 is not declared, because the quad misses hold at six of `u_slice2`'s input pins in run 032 (above), and flat timing fails on the same port paths (hold -3 ps). Commit b351cd7 gives the ECO stage a fallback that puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps. On a copy of run 032's quad it met hold at every corner, and that copy's sign-off gave @SCRATCH@ (record 011). A clean run of b351cd7 or later, `--record`, `--release` at both levels and CI are still to do.
+- The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads up to 10 ps optimistic. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 13 ps pessimistic at some port groups (record 011 gives the causes). On run 032's build `make check-views` passed: worst difference 13.6 ps, none more than 5 ps optimistic.
+- The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 032 `make check-sdc` could not run, because `write_sdc` named the slice view's SS library in the quad's derate on the slices, which OpenSTA cannot find at FF. Commit 7736337 leaves the library open, and the check then read run 032's files back within 0.351 ps of sign-off at both levels, modes and corners. It has not run inside a clean run since.
+- The metal-only ECO stage has a configuration for the slice only. Its trial passed sign-off on run 032's slice (record 011) and is not released.
+- Not traced: why the resizer passes the long scan-enable net (record 009), why the router reads its own finished routing as violations, why `repair_timing -hold` left the six pins of run 032, and why the ECO stage's two extractions of the same wires differ by up to 11 ps of hold at SS.
 - Every figure that rests on the macros' typical-only views is an estimate: all slice timing through the arrays, the register files at the top, macro power, and the IR drop.
-- Weaknesses that stay listed, though no check fails on them:
-  - The quad's hold at FF is +1.9 ps in sign-off: met, with little margin.
-  - Not traced: why the resizer passes the long scan-enable net (record 009), and why the router reads its own finished routing as violations.
 
 ## Deliverables
 
@@ -62,13 +55,13 @@ What the quad hands to chip integration, all from this repository or built by `m
 - RTL: `rtl/common/`, `rtl/slice/` and `rtl/quad/`, with the macros' simulation models in `sim/`.
 - Testbenches: `tb/`, with the Python reference model in `model/reference/` and the Murphi models in `model/`.
 - Constraints by mode: `constraints/<level>.sdc` (`func`) and `constraints/<level>_shift.sdc` (`shift`) for both levels.
-- The flow and ECO scripts: `flow/` (one script a stage in `flow/scripts/`, the ECO stage in `eco.tcl`, `eco_apply.tcl`, `eco_repair.tcl` and `eco_repair.sh`), and the kit set-up script `flow/kit/setup.sh`, which builds the run-time copy of the ASAP7 views under `build/kit/`.
-- Built by make and not committed: each level's routed database (`build/<level>/final.odb`), and under `build/handoff/<level>/` its GDS, LEF abstract, Liberty at SS, TT and FF, Verilog netlist with and without physical cells, SPEF and the SDC of both modes.
+- The flow and ECO scripts: `flow/` (one script a stage in `flow/scripts/`, the spares stage in `spares.tcl`, the ECO stage in `eco.tcl`, `eco_apply.tcl`, `eco_repair.tcl` and `eco_repair.sh`, the metal-only ECO stage in `flow/eco.mk`, `metal_eco.tcl` and `metal_eco_route.tcl`), the kit set-up script `flow/kit/setup.sh`, which builds the run-time copy of the ASAP7 views under `build/kit/`, and `flow/kit/ocv.py`, which builds the derated copies that the timing views are written from under `build/kit_ocv/`.
+- Built by make and not committed: each level's routed database (`build/<level>/final.odb`) and list of spare cells (`build/<level>/spares.txt`), and under `build/handoff/<level>/` its GDS, LEF abstract, Liberty at SS, TT and FF, Verilog netlist with and without physical cells, SPEF and the stand-alone SDC of both modes.
 - Integration notes: `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from run 028: `make signoff` from a fresh clone of commit 7d803aa, with its sign-off reports (`build/signoff/<level>/report.json`) and the project's own checks. Excerpts are in `runs/excerpts/`. The slice's layout in run 028 equals that of run 009, figure for figure. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
+The table is release 1.0's. Run 032's figures, which are not a release, are in record 011. Every figure comes from run 028: `make signoff` from a fresh clone of commit 7d803aa, with its sign-off reports (`build/signoff/<level>/report.json`) and the project's own checks. Excerpts are in `runs/excerpts/`. The slice's layout in run 028 equals that of run 009, figure for figure. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
 
 | target | limit | rae_slice | rae_quad |
 |---|---|---|---|
@@ -108,8 +101,9 @@ The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PA
 | `make place-rae_slice`, `make place-rae_quad` | the flow through placement, one database a stage under `build/<level>/` |
 | `make signoff` | every level from a clean checkout to GDS (synthesis, floorplan, power grid, placement, clock tree, routing, ECO, fill, GDS, views), then `signoff run` at both levels, the hand-off views, the project's own checks and the scan shift simulations |
 | `make handoff` | the hand-off views of both levels from their routed databases, under `build/handoff/` |
-| `make checks` | the project's own checks on the final layouts: four-state simulation, targets, IR split, flat timing, clock pins, floorplan, bump array, the quad's LEF |
-| `make check-bench-exit`, `make check-clock-pins-bad`, `make check-lef-bad` | the benches and own checks on planted errors and bad inputs, each of which must fail |
+| `make checks` | the project's own checks on the final layouts: four-state simulation, targets, IR split, flat timing, clock pins, floorplan, bump array, the quad's LEF, the hand-off SDC read back in OpenSTA (`check-sdc`) and the timing views against flat timing (`check-views`) |
+| `make metal-eco ECO_CHANGE=FILE ECO_BASE=DIR` | a metal-only change on a routed slice with its spares, to GDS, the base-layer check and sign-off (`tests/cases/metal_eco/README.rst`) |
+| `make check-bench-exit`, `make check-clock-pins-bad`, `make check-lef-bad`, `make check-sdc-bad`, `make check-views-bad`, `make check-base-layers-bad` | the benches and own checks on planted errors and bad inputs, each of which must fail |
 | `make scan-sim-rae_slice` | the scan shift simulation through every chain of a level |
 | `make picture LEVEL=rae_quad STAGE=place` | the layout picture above |
 
