@@ -97,7 +97,7 @@ The clean run of commit 40be7bd (run 032)
    fail hold/func/TT: -0.010082 ns (at least 0), sl2_rel_stream[2] to u_slice2/rel_stream[2]; 2 of 10078 endpoints miss, by 0.01099 ns in all
    fail hold/func/FF: -0.010874 ns (at least 0), sl2_rel_stream[2] to u_slice2/rel_stream[2]; 6 of 10078 endpoints miss, by 0.03824 ns in all
 
-The hand-off views and the own checks followed. Four-state simulation of RTL and netlists, targets (slice utilization 53.7%), IR split (1.86% and 1.57%), clock pins (19.9 ps of 35), floorplan, bump array, the quad's LEF and the views (worst difference 13.6 ps, none more than 5 ps optimistic) passed. Flat timing failed on the same port paths as the quad's hold (``ports ... hold -0.003 ns``), with +27 ps setup and +9 ps hold between registers. The SDC check could not run: ``write_sdc`` had named the slice view's SS library in the quad's derate on the slices (``get_lib_cells {rae_slice_SS/rae_slice}``), which OpenSTA does not find at FF. Commit 7736337 leaves the library open, and the check then read run 032's files back within 0.351 ps of sign-off at both levels, modes and corners. The slice's scan shift simulation passed through its 2 chains. @SCAN032@
+The hand-off views and the own checks followed. Four-state simulation of RTL and netlists, targets (slice utilization 53.7%), IR split (1.86% and 1.57%), clock pins (19.9 ps of 35), floorplan, bump array, the quad's LEF and the views (worst difference 13.6 ps, none more than 5 ps optimistic) passed. Flat timing failed on the same port paths as the quad's hold (``ports ... hold -0.003 ns``), with +27 ps setup and +9 ps hold between registers. The SDC check could not run: ``write_sdc`` had named the slice view's SS library in the quad's derate on the slices (``get_lib_cells {rae_slice_SS/rae_slice}``), which OpenSTA does not find at FF. Commit 7736337 leaves the library open, and the check then read run 032's files back within 0.351 ps of sign-off at both levels, modes and corners. The slice's scan shift simulation passed through its 2 chains. The quad's passed through its 10 chains. ``make signoff`` ended at 07:23 UTC with exit status 1, after 3 h 36 min. The slice's route and ECO stages took longer than in run 028 (45 minutes each, against 43 and a few), because the ECO stage now repaired hold and routed again.
 
 The quad's hold miss
 --------------------
@@ -135,7 +135,7 @@ The resizer gave no reason for leaving them. Three trials of a fallback that put
      - +9.5
      - +7.9
 
-``HB4xp67`` delays a path by about 105 ps at SS and broke setup at the four ``wn_sectors`` pins. ``HB1xp67`` mended FF, but ``u_slice1/rel_stream[2]`` (-4.1 ps) and ``u_slice3/rel_stream[2]`` (-2.4 ps) then missed at SS on the stage's fresh extraction, while the parasitics that the stage repairs on (extracted by the ECO's timing session from the routed database) read them above zero. That difference of up to 11 ps at SS between the two extractions of the same wires was not traced. Trial 3 therefore puts the buffer at every endpoint under 12 ps on the ECO's parasitics: 39 buffers, 1,130 nets routed again with zero violations in 13 minutes, and every corner met on the stage's own extraction. Commit b351cd7 keeps that fallback in the ECO stage (``hold_fallback_margin`` in ``flow/scripts/eco_repair.tcl``). @TRIAL3SIGNOFF@ A clean run of that commit, with ``--record``, ``--release`` at both levels and CI, is what release 1.1 still needs.
+``HB4xp67`` delays a path by about 105 ps at SS and broke setup at the four ``wn_sectors`` pins. ``HB1xp67`` mended FF, but ``u_slice1/rel_stream[2]`` (-4.1 ps) and ``u_slice3/rel_stream[2]`` (-2.4 ps) then missed at SS on the stage's fresh extraction, while the parasitics that the stage repairs on (extracted by the ECO's timing session from the routed database) read them above zero. That difference of up to 11 ps at SS between the two extractions of the same wires was not traced. Trial 3 therefore puts the buffer at every endpoint under 12 ps on the ECO's parasitics: 39 buffers, 1,130 nets routed again with zero violations in 13 minutes, and every corner met on the stage's own extraction. Commit b351cd7 keeps that fallback in the ECO stage (``hold_fallback_margin`` in ``flow/scripts/eco_repair.tcl``). The copy of trial 3 was then taken through the finish stage and the GDS and signed off at 6 threads: ``slack`` passed, 36 of 36 items, with setup +20.7 ps and hold +7.9 ps, and 27 checks passed, DRC and LVS among them. It failed ``levels`` (``rae_slice: no run of its own has judged this GDS``) and ``record`` (``power_mw: 18.215, recorded as 120.16``), because the scratch build held no sign-off run of the slice, whose figure the quad's power counts for each slice. A clean run of that commit, with ``--record``, ``--release`` at both levels and CI, is what release 1.1 still needs.
 
 The metal-only ECO stage and its trial
 --------------------------------------

@@ -337,13 +337,13 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
    * - 032
      - 40be7bd
      - both levels, ``make signoff`` in a fresh clone, with the spare cells, the views with on-chip variation and the stand-alone hand-off SDC
-     - sign-off of both levels, hand-off views, own checks, scan shift simulations (@RUNTIME032@)
+     - sign-off of both levels, hand-off views, own checks, scan shift simulations (3 h 36 min, exit 1)
      - slice +20.0 (signoff); quad +20.7 (signoff, func SS)
      - 0
      - slice +11.1 (signoff); quad -10.9 (signoff, FF), 6 endpoints at ``u_slice2``'s inputs
      - 0
      - slice and quad 0 router, DRC clean
-     - slice SIGNOFF PASS, recorded, ``--release`` PASS; quad SIGNOFF FAIL on hold alone; @CHECKS032@
+     - slice SIGNOFF PASS, recorded, ``--release`` PASS; quad SIGNOFF FAIL on hold alone; own checks pass but flat timing (ports hold -3 ps) and the SDC check (could not run, fixed in 7736337); both scan shift simulations pass
    * - 033
      - f163550
      - rae_slice, the metal-only ECO stage's trial on a copy of run 032's routed slice (a spare buffer into one net), 4 threads
@@ -363,7 +363,7 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - -4.1 SS, +2.6 FF (trials 1, 2); +9.5 SS, +7.9 FF (trial 3)
      - 0
      - 0 router
-     - trial 3 kept as the ECO stage's fallback; @T034VERDICT@
+     - trial 3 kept as the ECO stage's fallback; trial 3 signed off in scratch: slack PASS (+20.7 setup, +7.9 hold), 27 checks, levels and record failing for the scratch build's missing slice run
 
 Records
 -------

@@ -41,7 +41,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- Release 1.1 is not declared, because the quad misses hold at six of `u_slice2`'s input pins in run 032 (above), and flat timing fails on the same port paths (hold -3 ps). Commit b351cd7 gives the ECO stage a fallback that puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps. On a copy of run 032's quad it met hold at every corner, and that copy's sign-off gave @SCRATCH@ (record 011). A clean run of b351cd7 or later, `--record`, `--release` at both levels and CI are still to do.
+- Release 1.1 is not declared, because the quad misses hold at six of `u_slice2`'s input pins in run 032 (above), and flat timing fails on the same port paths (hold -3 ps). Commit b351cd7 gives the ECO stage a fallback that puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps. On a copy of run 032's quad it met hold at every corner, and that copy's sign-off passed `slack` at every mode and corner (setup +20.7 ps, hold +7.9 ps) with 27 checks, failing only `levels` and `record` because the scratch build held no sign-off run of the slice (record 011). A clean run of b351cd7 or later, `--record`, `--release` at both levels and CI are still to do.
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads up to 10 ps optimistic. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 13 ps pessimistic at some port groups (record 011 gives the causes). On run 032's build `make check-views` passed: worst difference 13.6 ps, none more than 5 ps optimistic.
 - The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 032 `make check-sdc` could not run, because `write_sdc` named the slice view's SS library in the quad's derate on the slices, which OpenSTA cannot find at FF. Commit 7736337 leaves the library open, and the check then read run 032's files back within 0.351 ps of sign-off at both levels, modes and corners. It has not run inside a clean run since.
 - The metal-only ECO stage has a configuration for the slice only. Its trial passed sign-off on run 032's slice (record 011) and is not released.
