@@ -87,7 +87,7 @@ The clean run of commit 40be7bd (run 032)
 ``make signoff`` started at 03:46 UTC in a fresh clone of commit 40be7bd, with an empty build folder, nothing merged in while it ran and no stamp set by hand. Times below are the stages' stamps.
 
 - The slice: synthesis to the spares stage in 3 minutes, which placed its 28 groups as in run 031. The route stage took 45 minutes at 10 threads, to zero violations. The ECO stage's 11 threshold swaps left setup +27.8 ps at SS and hold +4.9 ps at SS and +2.7 ps at FF, under the slice's new floor of 6 ps, so it put in 3 hold buffers and routed 183 nets again. Its first attempt stopped on a pin that had lost its access (DRT-1231 at ``slot_epoch[197]_reg/SE``) and the second routed clean, for 45 minutes in all. After it setup stood at +17.5 ps and hold at +15.9 ps at SS and +11.1 ps at FF.
-- The slice's sign-off (4 threads, beside the quad's flow): SIGNOFF PASS, 28 checks, setup +20.0 ps, hold +11.1 ps, record within 2% of release 1.0's figures.
+- The slice's sign-off (4 threads, beside the quad's flow): SIGNOFF PASS, 28 checks, setup +20.0 ps, hold +11.1 ps, record within 2% of release 1.0's figures. ``signoff run --record`` on the same build (27 checks passed) wrote the slice's figures to ``runs/signoff.csv``, and ``signoff run --release`` on it then passed with 28 checks. The quad's row stays release 1.0's.
 - The quad: synthesis to the clock tree in 11 minutes on the new slice views, 29 spare groups, 251 hold buffers from the clock stage. The route stage took 26 minutes to zero violations. The ECO stage's 9 swaps left setup +9.5 ps at SS and hold +3.9 ps at SS and -7.0 ps at FF, at six input pins of ``u_slice2``. ``repair_timing -hold`` found the six endpoints and put in nothing (RSZ-0064), and on its own extraction the stage then read hold -7.4 ps at SS and -10.7 ps at FF.
 - The quad's sign-off (8 threads): SIGNOFF FAIL on ``slack`` alone (30 of 36 items), 28 checks passed, ``record`` among them within 2% of release 1.0's figures. Setup +20.7 ps at SS, hold -10.9 ps at FF, cell area 3,850.4 um2, wire 141,370 um, power 120.15 mW.
 
