@@ -2,9 +2,13 @@ set load_from $::env(OUT)/route.odb
 source flow/scripts/load_corners.tcl
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed database, the constraints after them, as in the final report
+# Extraction does not annotate the timer, so the parasitics are read before the constraints, which pick
+# each port budget's reference register by its arrival, and again after them for the ports' loads.
 extract_parasitics -ext_model_file $kit/tech/rcx_patterns.rules
 write_spef $out/eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/eco.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 foreach corner {SS FF} {

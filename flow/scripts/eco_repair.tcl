@@ -29,8 +29,12 @@ if {[info exists ::env(ECO_HOLD_FLOOR)]} {
 
 # Extraction rewrites the routed wires and drops the router's patches, so the repair reads the parasitics
 # that the ECO's timing session extracted from the same wires, and extracts only after the database is written.
+# The parasitics come before the constraints, which pick each port budget's register by its arrival.
 proc time_with {spef} {
   global design
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
   set ::clock_tree_built 1
   read_sdc constraints/$design.sdc
   foreach corner {SS FF} {
@@ -80,9 +84,8 @@ if {$hold_before < $hold_floor} {
 }
 
 # repair_timing can leave endpoints behind (RSZ-0064), the slices' input pins among them. Each endpoint
-# under 12 ps on the ECO's parasitics gets the smallest hold buffer beside its pin, for up to three
-# rounds, where its setup slack leaves room for one. The stage's own extraction after rerouting read
-# such pins up to 11 ps lower at SS than these parasitics in run 032, hence the margin.
+# under 12 ps gets the smallest hold buffer beside its pin, for up to three rounds, where its setup slack
+# leaves room for one.
 set hold_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set pins {}

@@ -33,8 +33,11 @@ write_verilog $out/final.v
 extract_parasitics -ext_model_file $kit/tech/rcx_patterns.rules
 write_spef $out/final.spef
 
-# The constraints follow the parasitics, so that port budgets refer to the right register, and the
-# parasitics are read again for each corner, which also times the constraints' loads.
+# Extraction does not annotate the timer, so the parasitics are read before the constraints, which pick
+# each port budget's reference register by its arrival, and again after them for the ports' loads.
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/final.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 foreach corner {SS FF} {
