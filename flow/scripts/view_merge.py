@@ -3,6 +3,7 @@
 
   view_merge.py NOMINAL DERATED OUT
 """
+import math
 import re
 import sys
 
@@ -15,6 +16,17 @@ TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
 
 def skeleton(line):
     return NUMBER.sub("#", line) if VALUES.match(line) else line
+
+
+# The two sessions can round a pin's capacitance differently in its last digit (17.8454 against 17.8453),
+# so numbers outside the values tables may differ by a part in 10^4.
+def same(nominal, derated):
+    if skeleton(nominal) == skeleton(derated):
+        return True
+    if NUMBER.sub("#", nominal) != NUMBER.sub("#", derated):
+        return False
+    pairs = zip(NUMBER.findall(nominal), NUMBER.findall(derated))
+    return all(math.isclose(float(a), float(b), rel_tol=1e-4, abs_tol=1e-9) for a, b in pairs)
 
 
 # What each view leaves out, by port group, and what its reader adds for it; the figures are the view
@@ -60,11 +72,9 @@ def merge(nominal_path, derated_path, out_path):
     index = 0
     while index < len(nominal):
         a, b = nominal[index], derated[index]
-        if skeleton(a) != skeleton(b):
+        if not same(a, b):
             sys.exit(f"view_merge.py: line {index + 1} differs beyond its values:\n  {a.rstrip()}\n  {b.rstrip()}")
         if not TIMING.match(a):
-            if a != b:
-                sys.exit(f"view_merge.py: line {index + 1} outside any timing group differs:\n  {a.rstrip()}\n  {b.rstrip()}")
             out.append(a)
             index += 1
             continue
@@ -72,7 +82,7 @@ def merge(nominal_path, derated_path, out_path):
         depth = 0
         end = index
         while True:
-            if skeleton(nominal[end]) != skeleton(derated[end]):
+            if not same(nominal[end], derated[end]):
                 sys.exit(f"view_merge.py: line {end + 1} differs beyond its values:\n  {nominal[end].rstrip()}\n  "
                          f"{derated[end].rstrip()}")
             depth += nominal[end].count("{") - nominal[end].count("}")
