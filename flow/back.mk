@@ -20,12 +20,12 @@ $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/spares.odb $(views_$(1)) $(back_scr
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_openroad,$(1),cts,$(BUILD)/$(1)/cts.log)
 
-$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb $(back_scripts) flow/scripts/route.tcl flow/scripts/long_nets.tcl \
-  flow/levels/$(1).tcl constraints/$(1).sdc
+$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb $(back_scripts) flow/scripts/route.tcl flow/scripts/route.sh \
+  flow/scripts/long_nets.tcl flow/levels/$(1).tcl constraints/$(1).sdc
 	$$(write_stamp)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
-	$$(call run_openroad,$(1),route,$(BUILD)/$(1)/route.log,ROUTE_THREADS=$(ROUTE_THREADS))
+	@bash flow/scripts/route.sh $(1) $(BUILD) $(NUM_THREADS) $(ROUTE_THREADS) $(KIT)
 
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.odb $(back_scripts) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
   flow/scripts/eco_repair.tcl flow/scripts/eco_repair.sh \

@@ -1,4 +1,5 @@
-set load_from $::env(OUT)/cts.odb
+set repair_mode [expr {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : "incremental"}]
+set load_from $::env(OUT)/[expr {$repair_mode eq "repaired" ? "route_repaired.odb" : "cts.odb"}]
 source flow/scripts/load_corners.tcl
 set top_layer [lindex [split $routing_layers -] 1]
 set_routing_layers -signal $routing_layers -clock M4-$top_layer
@@ -13,6 +14,24 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 
+set setup_margin 10
+set hold_margin 15
+
+# Incremental global routing can drive an edge's usage below zero when the resizer undoes a move
+# (GRT-0228 at the quad's first setup move in run 036). flow/scripts/route.sh then runs the stage again in
+# two sessions: ROUTE_REPAIR=placement repairs on placement parasitics and writes route_repaired.odb, and
+# ROUTE_REPAIR=repaired takes that database through the whole stage, whose repair then has less to do.
+# Routing in the same session as the repair left the estimator refusing the long-net buffering (EST-0104).
+if {$repair_mode eq "placement"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  write_db $out/route_repaired.odb
+  exit
+}
+
 # Global route, which stops on any overflow. The detailed router's pin access is left to detailed routing:
 # computed here, every repair move that the resizer undoes updates it, which crashed at the top.
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
@@ -21,8 +40,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair against the routed estimate, rerouting only what moved
-set setup_margin 10
-set hold_margin 15
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
