@@ -544,7 +544,7 @@ The configurations are ``signoff/rae_slice.toml`` and ``signoff/rae_quad.toml``,
 
 The limits also bound the static IR drop (0.6% for the slice, 1.9% for the top) and the routing layers (M6 for the slice, M7 for signals and M9 for supply at the top). Timing, power and IR figures that rest on the macros are estimates, because the macro views are typical only.
 
-After detailed routing each level passes a scripted ECO stage on the routed database (``flow/scripts/eco.tcl``, ``eco_apply.tcl`` and ``eco_repair.tcl``, driven by ``eco_repair.sh``) before fill and GDS. It times the routed layout on its own extraction at SS and FF. First it swaps cells on the setup paths under 5 ps from RVT to LVT and from LVT to SLVT, which keeps every footprint and wire, and fails if hold gets worse. Then it repairs what a swap cannot mend, and only where something misses: a slew or capacitance over its Liberty limit, by buffers and sizing (``repair_design``, to the limits less 5%), and hold under zero at either corner, by hold buffers (``repair_timing -hold``, to 3 ps). The slice repairs hold under 6 ps, to 9 ps (``eco_hold_floor`` and ``eco_hold_margin`` in ``flow/levels/rae_slice.tcl``), because hold inside a slice reads 4 to 6 ps worse in flat timing at the quad than in the slice's own sign-off. ``repair_timing`` can leave endpoints behind (RSZ-0064), as it left six of ``u_slice2``'s input pins in run 032, so the stage then puts an ``HB1xp67`` beside every endpoint still under 12 ps on its parasitics whose setup slack is over 40 ps, for up to three rounds. The margin covers the up to 11 ps by which the stage's own extraction after rerouting read those pins lower at SS (record 011). Every repair costs a rerouting that takes the router about a full pass (record 009), so a level that misses nothing keeps its routing. The new and resized cells are legalized with every other cell locked. The nets on them, and on every cell within a micron of them, lose their wires and are routed again incrementally. When the detailed router stops on a pin that has lost its access (DRT-1231 or DRT-0073), the stage starts again from the swapped database and routes that pin's net again too, up to four attempts. Any other failure, or routing violations left after the last iteration, fails the stage. Run 019 ended on slew at four scan-enable pins (record 008), on a net that the resizer's own wire model passes while timing on the global route's parasitics reads 822 ps against 320 (record 009). The route stage therefore also buffers, after its repair at global route, every net with a load over its slew limit on those parasitics (``flow/scripts/long_nets.tcl``): loads are grouped in windows of 40 um, and each group farther than 30 um from the driver gets a ``BUFx12f`` at its centre, with repeaters every 50 um or less back toward the driver.
+After detailed routing each level passes a scripted ECO stage on the routed database (``flow/scripts/eco.tcl``, ``eco_apply.tcl`` and ``eco_repair.tcl``, driven by ``eco_repair.sh``) before fill and GDS. It times the routed layout on its own extraction at SS and FF, read before the constraints, since each port budget's reference register is picked from the arrivals that the timer has when the constraints are read. First it swaps cells on the setup paths under 5 ps from RVT to LVT and from LVT to SLVT, which keeps every footprint and wire, and fails if hold gets worse. Then it repairs what a swap cannot mend, and only where something misses: a slew or capacitance over its Liberty limit, by buffers and sizing (``repair_design``, to the limits less 5%), and hold under zero at either corner, by hold buffers (``repair_timing -hold``, to 3 ps). The slice repairs hold under 6 ps, to 9 ps (``eco_hold_floor`` and ``eco_hold_margin`` in ``flow/levels/rae_slice.tcl``), because hold inside a slice reads 4 to 6 ps worse in flat timing at the quad than in the slice's own sign-off. ``repair_timing`` can leave endpoints behind (RSZ-0064), as it left six of ``u_slice2``'s input pins in run 032, so the stage then puts an ``HB1xp67`` beside every endpoint still under 12 ps on its parasitics whose setup slack is over 40 ps, for up to three rounds. The margin was set when the stage still read the constraints first and then read those pins up to 11 ps better at SS than sign-off (record 012). The order is mended now, and the margin stays as it was set. Every repair costs a rerouting that takes the router about a full pass (record 009), so a level that misses nothing keeps its routing. The new and resized cells are legalized with every other cell locked. The nets on them, and on every cell within a micron of them, lose their wires and are routed again incrementally. When the detailed router stops on a pin that has lost its access (DRT-1231 or DRT-0073), the stage starts again from the swapped database and routes that pin's net again too, up to four attempts. Any other failure, or routing violations left after the last iteration, fails the stage. Run 019 ended on slew at four scan-enable pins (record 008), on a net that the resizer's own wire model passes while timing on the global route's parasitics reads 822 ps against 320 (record 009). The route stage therefore also buffers, after its repair at global route, every net with a load over its slew limit on those parasitics (``flow/scripts/long_nets.tcl``): loads are grouped in windows of 40 um, and each group farther than 30 um from the driver gets a ``BUFx12f`` at its centre, with repeaters every 50 um or less back toward the driver. The route stage's repair runs in incremental global routing, which in run 036 took an edge's usage below zero at the quad's first setup move (GRT-0228). ``flow/scripts/route.sh`` then runs the stage again in two sessions, a repair on placement parasitics and then the whole stage on the repaired database (record 012).
 
 ECOs and spare cells
 --------------------

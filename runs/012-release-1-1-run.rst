@@ -80,4 +80,28 @@ Run 037 ran the ECO, finish and GDS stages of that commit on copies of run 032's
      - +21.1 / -7.4 / -10.7
      - +9.4 / +14.5 / +11.3
 
-With the fix the slice's final report equals its sign-off within 0.1 ps. The slice of run 037 passed sign-off (28 checks, 4 threads). In the quad ``repair_timing -hold`` again found the port paths (RSZ-0046, 9 endpoints) and left them all (RSZ-0064). The fallback put 56 hold buffers in front of them and of the other endpoints under 12 ps, and 1,373 nets were routed again with no violation. The quad of run 037 was not signed off. Why the resizer leaves these endpoints is still not traced.
+With the fix the slice's final report equals its sign-off within 0.1 ps. The slice of run 037 passed sign-off (28 checks, 4 threads). In the quad ``repair_timing -hold`` again found the port paths (RSZ-0046, 9 endpoints) and left them all (RSZ-0064). The fallback put 56 hold buffers in front of them and of the other endpoints under 12 ps, and 1,373 nets were routed again with no violation. Sign-off of run 037's quad (6 threads, in a scratch build without a sign-off run of the slice) passed ``slack`` at every mode and corner, setup +9.5 ps at SS and hold +11.3 ps at FF, with 27 checks passing. It failed ``levels``, since no run of the slice's own had judged that GDS, and ``record`` on power alone, since without that run the slices' power is not counted (18.2 mW against 120.2 mW). Why the resizer leaves these endpoints is still not traced.
+
+The clean run of commit 2ed4462 (run 036)
+-----------------------------------------
+
+Run 036 was ``make signoff`` from a fresh clone of 2ed4462, with both fixes, started at 09:59 UTC. The slice's ECO stage read and repaired as run 037's slice had (setup +19.9 ps, hold +7.5 ps at SS and +3.1 ps at FF before the repair, 2 fallback buffers, 300 nets routed again in the second attempt after DRT-1231 at ``slot_epoch[197]_reg/SE``). Its three views were written. The slice's sign-off passed with 28 checks, setup +18.3 ps and hold +12.1 ps, the same figures as run 037's slice. ``signoff run --record`` on run 036's build, from a second clone of the same commit, passed (27 checks) and gave the slice's rows of ``runs/signoff.csv``.
+
+The quad stopped in its route stage at 11:53, at the first move of the setup repair on the global route:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 89 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -16.895 |   -23473.7 |     -171.8 |     89 | u_acquire_queue.g_entry\[9\].limit\[10\]_reg/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (257, 179) usage=65535 limit=3300
+   Error: route.tcl, 28 GRT-0228
+
+A usage of 65535 is a count of zero taken down by one. The global route before it had no overflow (7.03% used, 17 extra iterations, as in run 032), and the repair runs in incremental global routing. The resizer undoes moves that do not help, and OpenROAD's incremental router has lost track of edge usage on such an undo before (OpenROAD issues "grt: routing congestion with 3D edge usage underflow" and "GRT: make incremental mode journaling aware regarding guides"). Run 032's quad, whose slice views differed only by the slice's ECO, passed the same step with 42 setup endpoints. With no quad database, the quad's sign-off, its hand-off views and its own checks could not run, and run 036 does not qualify as a release run.
+
+The route stage now runs through ``flow/scripts/route.sh`` (commit c2ba8f7). When the stage's log holds GRT-0228 or GRT-0229, it runs again in two sessions. The first repairs slew, setup and hold on placement parasitics and writes ``route_repaired.odb``. The second takes that database through the whole stage, so its repair on the global route starts with less to do. A level whose incremental repair passes runs the same commands as before, so the slice's route is unchanged.
+
+Run 038 built this on copies of run 036's quad at 4 threads (10 for routing), started by hand:
+
+- The first path stopped on the same GRT-0228 at the same edge, and the wrapper found it in the log.
+- Repairing on placement parasitics and routing globally in the same session stopped at the long-net buffering with ``[ERROR EST-0104] inconsistent parasitics state``. Repairing there and then going straight to global routing without the incremental repair stopped the same way in a new session. Hence the two sessions.
+- The repair on placement parasitics found 13 setup endpoints and 67 hold endpoints (44 hold buffers, RSZ-0064 for the rest). The second session's global route read setup -13.1 ps, and its incremental repair then passed without a fault (92 setup endpoints, 72 hold buffers), the long-net buffering put in 12 buffers in three rounds, and the global route read setup +12.0 ps and hold -10.9 ps, the same hold as before the repair. Its endpoint was not read.

@@ -364,6 +364,46 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - 0 router
      - trial 3 kept as the ECO stage's fallback; trial 3 signed off in scratch: slack PASS (+20.7 setup, +7.9 hold), 27 checks, levels and record failing for the scratch build's missing slice run
+   * - 035
+     - e79e0f1
+     - both levels, ``make signoff`` in a fresh clone
+     - failed at the slice's TT view after 1 h 54 min, then stopped by hand
+     - slice +17.4 (ECO stage's own extraction)
+     - 0
+     - slice +12.1 (ECO stage's own extraction, FF)
+     - 0
+     - slice 0 router
+     - the view merge refused a pin capacitance rounded differently in its last digit (17.8454 against 17.8453), fixed in 2ed4462
+   * - 036
+     - 2ed4462
+     - both levels, ``make signoff`` in a fresh clone
+     - slice sign-off, recorded, ``--release``; quad stopped in its route stage (2 h 19 min, exit 2)
+     - slice +18.3 (signoff); quad -16.9 at global route before the repair
+     - 0
+     - slice +12.1 (signoff)
+     - 0
+     - slice 0 router, DRC clean
+     - slice SIGNOFF PASS, 28 checks, ``--record`` PASS (27), ``--release`` PASS (28), scan shift PASS; quad GRT-0228 (edge usage 65535) at the first setup move of the repair on the global route, so no quad sign-off and no own check that needs the quad's layout
+   * - 037
+     - 9a05274
+     - rae_slice and rae_quad, the ECO and finish stages on copies of run 032's routed databases with the parasitics read before the constraints, 4 threads
+     - GDS and sign-off
+     - slice +18.3 (signoff); quad +9.5 (signoff, func SS)
+     - 0
+     - slice +12.1 (signoff); quad +11.3 (signoff, FF)
+     - 0
+     - slice 0 router, 300 nets rerouted; quad 0 router, 1,373 nets rerouted
+     - slice SIGNOFF PASS, 28 checks; quad 0 swaps, 56 hold buffers, scratch sign-off: slack PASS (+9.5 setup, +11.3 hold at FF), 27 checks, levels and record failing for the scratch build's missing slice run
+   * - 038
+     - c2ba8f7 and trial edits
+     - rae_quad, the route stage's second path on copies of run 036's quad, 4 threads (10 for routing)
+     - (see record 012)
+     - +12.0 (global route, after the repair)
+     - 0
+     - -10.9 (global route)
+     - 0
+     - (see record 012)
+     - the first path stops on GRT-0228 again; repair and routing in one session stop on EST-0104; two sessions pass the repair and the long-net buffering
 
 Records
 -------
@@ -379,3 +419,4 @@ Records
 * :doc:`009-eco-repair` gives the clock stage's window back at 30 ps, the ECO stage's repair on the routed database, the router reading its own routing as violations, why the route stage left the scan-enable net and the long-net buffering, the clean run of commit 8539437, and the quad's routing hotspot at the replay buffer's register file (runs 023 to 027).
 * :doc:`010-clean-pass` gives the quad's clock tree without the roots' double spacing, which removed the routing hotspot, the clean run of commit 7d803aa that passed sign-off at both levels with every own check, and release 1.0 at commit 8607beb (runs 028 to 030).
 * :doc:`011-release-1-1` gives the spare cells, the timing views with on-chip variation, the stand-alone hand-off SDC, the metal-only ECO stage and its trial, and the clean run of commit 40be7bd, whose quad missed hold at six of ``u_slice2``'s input pins (runs 031 to 034).
+* :doc:`012-release-1-1-run` gives the clean run of e79e0f1 that the view merge stopped, the ECO stages reading the constraints before the parasitics and the trials of the fix, the clean run of 2ed4462 whose slice passed sign-off, recording and the release check and whose quad stopped on an incremental global routing fault, and the route stage's second path (runs 035 to 038).

@@ -19,15 +19,15 @@ rae_slice,bench_notice_cycles_new_row,2
 rae_slice,bench_notice_cycles_same_row,1
 rae_slice,bench_release_idle_cycles,261
 rae_slice,bench_writeback_cycles_per_line,1
-rae_slice,cell_area_um2,3105.57
+rae_slice,cell_area_um2,3105.69
 rae_slice,core_area_um2,11020.6
 rae_slice,die_area_um2,11488.6
 rae_slice,excepted_endpoints,0
 rae_slice,exceptions,2
-rae_slice,hold_slack_ns,0.011068
+rae_slice,hold_slack_ns,0.012139
 rae_slice,period_ns,1.25
 rae_slice,power_mw,25.4828
-rae_slice,setup_slack_ns,0.020036
+rae_slice,setup_slack_ns,0.018299
 rae_slice,synth_cells,18745
 rae_slice,timed_endpoints,14330
-rae_slice,wire_length_um,136665
+rae_slice,wire_length_um,136653

@@ -8,17 +8,22 @@ The picture shows the routed quad top of run 028 (commit 7d803aa, made by `make 
 
 ## Status
 
-**Release 1.0, at commit 8607beb, is the current release.** Release 1.1 of the same design (four `rae_slice` copies and the `rae_quad` top, 18 macros, at 800 MHz, the RTL unchanged) is not declared: its clean run did not pass sign-off at the quad.
+**Release 1.0, at commit 8607beb, is the current release.** Release 1.1 of the same design (four `rae_slice` copies and the `rae_quad` top, 18 macros, at 800 MHz, the RTL unchanged) is not declared: no clean run has yet given SIGNOFF PASS at the quad with the changes below.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
 | 1.0 | 8607beb | the first signed-off release of both levels, with hand-off views and integration notes | `git checkout 8607beb`, then `make signoff` |
-| 1.1 | not declared | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the slice's ECO repairs hold under 6 ps | |
+| 1.1 | not declared | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the ECO stage's hold repair with a fallback buffer, timed with the parasitics read before the constraints | |
 
-Run 032 is `make signoff` from a fresh clone of commit 40be7bd into an empty build folder, with nothing merged in and no stamp set by hand. Record 011 (`runs/011-release-1-1.rst`) gives it stage by stage.
+Three clean runs (`make signoff` from a fresh clone into an empty build folder, nothing merged in, no stamp set by hand) were made toward release 1.1. Records 011 and 012 give them stage by stage.
 
-- `rae_slice`: SIGNOFF PASS (28 checks), setup +20.0 ps, hold +11.1 ps. Its figures were written to `runs/signoff.csv` by `signoff run --record` on run 032's build, and `signoff run --release` passed on it (28 checks).
-- `rae_quad`: SIGNOFF FAIL on hold alone. Six of the quad's input ports of `u_slice2` (`sl2_rel_stream[1:2]`, `sl2_wn_sectors[0:3]`) miss hold at the slice's pins, by up to 10.9 ps at FF and 7.6 ps at SS, with 85 to 144 ps of setup slack on the same paths. The new slice views' hold arcs are 16 to 28 ps larger than release 1.0's at SS, while the hold uncertainty at the slices' pins came down by 17 ps. The ECO stage's `repair_timing -hold` left all six (RSZ-0064, no buffer inserted). Every other check of the quad passed (28), with setup +20.7 ps and its figures within 2% of release 1.0's.
+- Run 032 (commit 40be7bd): the slice passed sign-off. The quad failed on hold alone, by up to 10.9 ps at FF at six of `u_slice2`'s input pins that `repair_timing` left (RSZ-0064).
+- Run 035 (commit e79e0f1): stopped at the slice's TT view, because the view merge refused a pin capacitance that its two sessions had rounded differently in the last digit. Commit 2ed4462 allows a part in 10^4 there.
+- Run 036 (commit 2ed4462): the slice passed sign-off (28 checks, setup +18.3 ps, hold +12.1 ps), its figures were written to `runs/signoff.csv` by `signoff run --record` on run 036's build, and `signoff run --release` passed on it (28 checks). The four-state simulation passed at both levels and the slice's scan shift simulation passed. The quad stopped in its route stage, where OpenROAD's incremental global routing took an edge's usage below zero at the first move of the setup repair (GRT-0228, `usage=65535`). The quad's sign-off and the own checks that need its layout could not run.
+
+Commit 9a05274 makes the ECO stages and the final report read the parasitics before the constraints. The constraints pick each port budget's reference register from the arrivals that the timer has when they are read, and extraction does not annotate the timer. Read the other way round, run 032's quad read hold 11 ps better at SS than sign-off, which is why its ECO stage judged the six pins on the wrong register. On copies of run 032's routed levels (run 037) the slice with this commit passed sign-off, and the quad's ECO stage put in 56 hold buffers and passed `slack` in a scratch sign-off (setup +9.5 ps, hold +11.3 ps at FF).
+
+The route stage now runs through `flow/scripts/route.sh`. When the incremental repair stops on GRT-0228 or GRT-0229, the stage repairs on placement parasitics in one session and routes the repaired database in a second. A level whose incremental repair passes keeps its route. Run 038 tried this on run 036's quad (record 012).
 
 What the work toward release 1.1 changes, all in the repository:
 
@@ -33,7 +38,7 @@ Closed, as in release 1.0 unless said otherwise:
 - RTL freeze was declared at commit 31d49eb. The one change since (commit b4bef60, the join) names the flat timing report as its reason. Equivalence and the RTL match passed on it in run 032's sign-off.
 - The quad's clock tree gives each slice's `clk_core` pin a `BUFx12` beside it, and `make check-clock-pins` holds the slices' and register files' clock pins to their limits (the slices' views are written for a 35 ps edge). `BUFx4` delay buffers bring the slices' registers to within 30 ps below the top's mean clock arrival, and the root nets carry no double spacing.
 - The route stage buffers every net that is over its slew limit on the global route's parasitics (`flow/scripts/long_nets.tcl`).
-- The ECO stage on the routed database swaps thresholds for setup, repairs slew and capacitance, and repairs hold under zero at the quad and under 6 ps in the slice, then reroutes incrementally what changed (plan, section Sign-off). Since commit b351cd7 it also puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps. In run 032 it swapped 11 cells and put in 3 hold buffers in the slice, and swapped 9 cells in the quad.
+- The ECO stage on the routed database swaps thresholds for setup, repairs slew and capacitance, and repairs hold under zero at the quad and under 6 ps in the slice, then reroutes incrementally what changed (plan, section Sign-off). Since commit b351cd7 it also puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps, and since commit 9a05274 it reads the parasitics before the constraints. In run 036 it swapped 11 cells in the slice and put in 5 hold buffers there, 2 of them by the fallback.
 - The integration notes' worst IR point and the plan's split of the top's cells by region are from run 032 (`runs/regions.py`).
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way, and the plan's size table gives the measured sizes. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2), and the spare cells did not change them.
@@ -41,11 +46,13 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- Release 1.1 is not declared, because the quad misses hold at six of `u_slice2`'s input pins in run 032 (above), and flat timing fails on the same port paths (hold -3 ps). Commit b351cd7 gives the ECO stage a fallback that puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps. On a copy of run 032's quad it met hold at every corner, and that copy's sign-off passed `slack` at every mode and corner (setup +20.7 ps, hold +7.9 ps) with 27 checks, failing only `levels` and `record` because the scratch build held no sign-off run of the slice (record 011). A clean run of b351cd7 or later, `--record`, `--release` at both levels and CI are still to do.
+- Release 1.1 is not declared. A clean run of this commit is still to do, then `--record` of the quad, `--release` at both levels, CI and the targets table from that run. The quad's hold fix and the ECO stage's reading order have passed only in scratch builds on run 032's routed quad (run 037), and the route stage's second path only as far as record 012 says (run 038). The quad's setup slack with them is +9.5 ps in sign-off, down from +20.7 ps, since the ECO stage no longer swaps cells for a setup miss that sign-off does not see.
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads up to 10 ps optimistic. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 13 ps pessimistic at some port groups (record 011 gives the causes). On run 032's build `make check-views` passed: worst difference 13.6 ps, none more than 5 ps optimistic.
-- The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 032 `make check-sdc` could not run, because `write_sdc` named the slice view's SS library in the quad's derate on the slices, which OpenSTA cannot find at FF. Commit 7736337 leaves the library open, and the check then read run 032's files back within 0.351 ps of sign-off at both levels, modes and corners. It has not run inside a clean run since.
+- The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 032 `make check-sdc` could not run, because `write_sdc` named the slice view's SS library in the quad's derate on the slices, which OpenSTA cannot find at FF. Commit 7736337 leaves the library open, and the check then read run 032's files back within 0.351 ps of sign-off at both levels, modes and corners. It has not run inside a clean run at the quad since, and at the slice it could run only with the quad's files missing (run 036).
 - The metal-only ECO stage has a configuration for the slice only. Its trial passed sign-off on run 032's slice (record 011) and is not released.
-- Not traced: why the resizer passes the long scan-enable net (record 009), why the router reads its own finished routing as violations, why `repair_timing -hold` left the six pins of run 032, and why the ECO stage's two extractions of the same wires differ by up to 11 ps of hold at SS.
+- Not traced: why the resizer passes the long scan-enable net (record 009), why the router reads its own finished routing as violations, and why `repair_timing -hold` leaves the port paths into `u_slice2` (RSZ-0064) even when it judges them on the right register. The 11 ps by which the ECO stage's two readings of the same wires differed is traced to the reading order (record 012).
+- The slice's ECO stage stops once in every clean run on DRT-1231 at `slot_epoch[197]_reg/SE` and routes again, which costs about 20 minutes.
+- OpenROAD's incremental global routing can take an edge's usage below zero while the resizer repairs (GRT-0228 in run 036). The route stage works round it with a second path that repairs on placement parasitics; the first path stays for every level where it passes.
 - Every figure that rests on the macros' typical-only views is an estimate: all slice timing through the arrays, the register files at the top, macro power, and the IR drop.
 
 ## Deliverables
@@ -61,7 +68,7 @@ What the quad hands to chip integration, all from this repository or built by `m
 
 ## Targets and results
 
-The table is release 1.0's. Run 032's figures, which are not a release, are in record 011. Every figure comes from run 028: `make signoff` from a fresh clone of commit 7d803aa, with its sign-off reports (`build/signoff/<level>/report.json`) and the project's own checks. Excerpts are in `runs/excerpts/`. The slice's layout in run 028 equals that of run 009, figure for figure. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
+The table is release 1.0's. The figures of runs 032 and 036, which are not a release, are in records 011 and 012. Every figure comes from run 028: `make signoff` from a fresh clone of commit 7d803aa, with its sign-off reports (`build/signoff/<level>/report.json`) and the project's own checks. Excerpts are in `runs/excerpts/`. The slice's layout in run 028 equals that of run 009, figure for figure. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
 
 | target | limit | rae_slice | rae_quad |
 |---|---|---|---|
