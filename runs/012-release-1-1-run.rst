@@ -105,3 +105,8 @@ Run 038 built this on copies of run 036's quad at 4 threads (10 for routing), st
 - The first path stopped on the same GRT-0228 at the same edge, and the wrapper found it in the log.
 - Repairing on placement parasitics and routing globally in the same session stopped at the long-net buffering with ``[ERROR EST-0104] inconsistent parasitics state``. Repairing there and then going straight to global routing without the incremental repair stopped the same way in a new session. Hence the two sessions.
 - The repair on placement parasitics found 13 setup endpoints and 67 hold endpoints (44 hold buffers, RSZ-0064 for the rest). The second session's global route read setup -13.1 ps, and its incremental repair then passed without a fault (92 setup endpoints, 72 hold buffers), the long-net buffering put in 12 buffers in three rounds, and the global route read setup +12.0 ps and hold -10.9 ps, the same hold as before the repair. Its endpoint was not read.
+- The second session's detailed route ended with 0 violations after 12 minutes of routing at 10 threads.
+- The ECO stage of commit 2ed4462 on that route read setup +12.6 ps and hold -2.2 ps at SS and +3.4 ps at FF. ``repair_timing -hold`` found 3 endpoints and left them (RSZ-0064), the fallback put in 25 hold buffers, 269 nets were routed again with 0 violations, and the stage's own extraction read setup +12.6 ps and hold +15.6 ps at SS and +12.0 ps at FF.
+- Sign-off of that quad (8 threads, in the scratch build without a sign-off run of the slice) passed ``slack`` at every mode and corner, setup +12.2 ps at SS and hold +12.0 ps, with 27 checks passing, DRC, LVS, IR and the scan modes' timing among them. It failed ``levels``, since no run of the slice's own had judged that GDS, and ``record`` on power alone (18.2 mW without the slices against 120.2 mW).
+
+The quad has therefore passed every check that a scratch build can pass with the fallback path, but only in pieces started by hand. The wrapper's whole sequence, and the quad's own checks and scan shift simulation on such a layout, have not run. That is for the next clean run.

@@ -397,13 +397,13 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
    * - 038
      - c2ba8f7 and trial edits
      - rae_quad, the route stage's second path on copies of run 036's quad, 4 threads (10 for routing)
-     - (see record 012)
-     - +12.0 (global route, after the repair)
+     - detailed route, ECO, GDS and sign-off
+     - +12.0 (global route, after the repair); +12.2 (signoff, func SS)
      - 0
-     - -10.9 (global route)
+     - -10.9 (global route); +12.0 (signoff)
      - 0
-     - (see record 012)
-     - the first path stops on GRT-0228 again; repair and routing in one session stop on EST-0104; two sessions pass the repair and the long-net buffering
+     - 0 router, 269 nets rerouted by the ECO stage, DRC clean
+     - the first path stops on GRT-0228 again; repair and routing in one session stop on EST-0104; two sessions pass; 25 fallback hold buffers in the ECO stage; scratch sign-off: slack PASS, 27 checks, levels and record failing for the scratch build's missing slice run
 
 Records
 -------

@@ -23,7 +23,7 @@ Three clean runs (`make signoff` from a fresh clone into an empty build folder, 
 
 Commit 9a05274 makes the ECO stages and the final report read the parasitics before the constraints. The constraints pick each port budget's reference register from the arrivals that the timer has when they are read, and extraction does not annotate the timer. Read the other way round, run 032's quad read hold 11 ps better at SS than sign-off, which is why its ECO stage judged the six pins on the wrong register. On copies of run 032's routed levels (run 037) the slice with this commit passed sign-off, and the quad's ECO stage put in 56 hold buffers and passed `slack` in a scratch sign-off (setup +9.5 ps, hold +11.3 ps at FF).
 
-The route stage now runs through `flow/scripts/route.sh`. When the incremental repair stops on GRT-0228 or GRT-0229, the stage repairs on placement parasitics in one session and routes the repaired database in a second. A level whose incremental repair passes keeps its route. Run 038 tried this on run 036's quad (record 012).
+The route stage now runs through `flow/scripts/route.sh`. When the incremental repair stops on GRT-0228 or GRT-0229, the stage repairs on placement parasitics in one session and routes the repaired database in a second. A level whose incremental repair passes keeps its route. Run 038 took run 036's quad this way by hand, session by session, through detailed routing (0 violations), the ECO stage (25 fallback hold buffers) and GDS, and a scratch sign-off of it passed `slack` at every mode and corner (setup +12.2 ps, hold +12.0 ps) with 27 checks. It failed only `levels` and `record`, because the scratch build held no sign-off run of the slice.
 
 What the work toward release 1.1 changes, all in the repository:
 
@@ -46,7 +46,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- Release 1.1 is not declared. A clean run of this commit is still to do, then `--record` of the quad, `--release` at both levels, CI and the targets table from that run. The quad's hold fix and the ECO stage's reading order have passed only in scratch builds on run 032's routed quad (run 037), and the route stage's second path only as far as record 012 says (run 038). The quad's setup slack with them is +9.5 ps in sign-off, down from +20.7 ps, since the ECO stage no longer swaps cells for a setup miss that sign-off does not see.
+- Release 1.1 is not declared. A clean run of this commit is still to do, then `--record` of the quad, `--release` at both levels, CI and the targets table from that run. The quad's hold fix and the ECO stage's reading order have passed only in scratch builds on run 032's routed quad (run 037), and the route stage's second path only in sessions started by hand (run 038). The quad's setup slack with them is +9.5 to +12.2 ps in those sign-offs, down from +20.7 ps in run 032, since the ECO stage no longer swaps cells for a setup miss that sign-off does not see.
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads up to 10 ps optimistic. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 13 ps pessimistic at some port groups (record 011 gives the causes). On run 032's build `make check-views` passed: worst difference 13.6 ps, none more than 5 ps optimistic.
 - The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 032 `make check-sdc` could not run, because `write_sdc` named the slice view's SS library in the quad's derate on the slices, which OpenSTA cannot find at FF. Commit 7736337 leaves the library open, and the check then read run 032's files back within 0.351 ps of sign-off at both levels, modes and corners. It has not run inside a clean run at the quad since, and at the slice it could run only with the quad's files missing (run 036).
 - The metal-only ECO stage has a configuration for the slice only. Its trial passed sign-off on run 032's slice (record 011) and is not released.
