@@ -13,7 +13,7 @@ The picture shows the routed quad top of run 028 (commit 7d803aa, made by `make 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
 | 1.0 | 8607beb | the first signed-off release of both levels, with hand-off views and integration notes | `git checkout 8607beb`, then `make signoff` |
-| 1.1 | not declared | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the ECO stage's hold repair with a fallback buffer, timed with the parasitics read before the constraints | |
+| 1.1 | not declared | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the ECO stage's hold repair with a fallback buffer, timed with the parasitics read before the constraints; a second path of the route stage for a fault of the incremental global router | |
 
 Three clean runs (`make signoff` from a fresh clone into an empty build folder, nothing merged in, no stamp set by hand) were made toward release 1.1. Records 011 and 012 give them stage by stage.
 
