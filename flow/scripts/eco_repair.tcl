@@ -85,10 +85,12 @@ if {$hold_before < $hold_floor} {
 
 # repair_timing can leave endpoints behind (RSZ-0064), the slices' input pins among them. Each endpoint
 # under 12 ps gets the smallest hold buffer beside its pin, for up to three rounds, where its setup slack
-# leaves room for one. At an input of a block hardened here (hard_blocks) the hold buffer drives a BUFx4
-# that drives the pin: the block's view has scalar check arcs, written for a sharp edge, and in run 039 a
-# hold buffer that drove a slice's input pin (8.5 fF) alone gave it a 198 ps edge, at which the view's
-# setup arc read 45 ps optimistic against flat timing (record 013).
+# leaves room for one. Where such a buffer gives an input of a block hardened here (hard_blocks) an edge
+# slower than 50 ps, a BUFx4 goes between it and the pin: the block's view has scalar check arcs, written
+# for a sharp edge, and in run 039 a hold buffer that drove a slice's input pin of 8.5 fF alone gave it a
+# 198 ps edge, at which the view's setup arc read 45 ps optimistic against flat timing (record 013).
+# At a light pin the BUFx4 only costs setup: 40 ps at SS, which broke setup at wn_sectors in run 040.
+set block_pin_edge 50.0
 proc block_pin {pin} {
   set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
   if {$iterm eq "NULL" || $iterm eq ""} {
@@ -120,7 +122,9 @@ for {set round 1} {$round <= 3} {incr round} {
     insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
       -location [list [expr {$x * 1e6}] [expr {$y * 1e6}]] \
       -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-    if {[block_pin $pin]} {
+    if {[block_pin $pin] && [get_property $pin slew_max] > $block_pin_edge} {
+      puts [format "eco_repair: %s gets a BUFx4 after its hold buffer, edge %.1f ps" [get_full_name $pin] \
+        [get_property $pin slew_max]]
       insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R \
         -location [list [expr {$x * 1e6}] [expr {$y * 1e6}]] \
         -buffer_name eco_hold_drive_$hold_buffers -net_name eco_hold_drive_net_$hold_buffers
@@ -133,7 +137,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
-puts "eco_repair: $hold_buffers hold buffers put in front of endpoints that repair_timing left, $hold_drivers of them at a block's input with a BUFx4 after them"
+puts "eco_repair: $hold_buffers hold buffers put in front of endpoints that repair_timing left, $hold_drivers of them with a BUFx4 after them at a block's input"
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
