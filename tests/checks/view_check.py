@@ -25,7 +25,7 @@ PER_NS = re.compile(r"^VIEW per_ns (\S+)$", re.MULTILINE)
 FLAT_EDGE = re.compile(r"^VIEW flat (setup|hold) (\S+) (into|out) (.*)$", re.MULTILINE)
 OWN_EDGE = re.compile(r"^VIEW own (setup|hold) (\S+) (into|out) (\S+)$", re.MULTILINE)
 PORT = re.compile(r"^VIEW (own|shifted|wrapper) port (setup|hold) (\S+) (in|out) (\S+)$", re.MULTILINE)
-PIN = re.compile(r"^VIEW (flat|own) pin hold (\S+) (\S+)$", re.MULTILINE)
+PIN = re.compile(r"^VIEW (flat|own) pin (hold|setup) (\S+) (\S+)$", re.MULTILINE)
 REFERENCE = re.compile(r"^VIEW own reference (\S+) (min|max) (\S+) (\S+)$", re.MULTILINE)
 VERILOG_KEYWORDS = {"input", "output", "module", "wire"}
 
@@ -190,18 +190,22 @@ def main():
             expected = {(k, s, d) for k in EDGE_KINDS[corner] for s in SLICES for d in ("into", "out")}
             if set(edges) != expected:
                 raise Miss(f"flat timing gave {len(edges)} of {len(expected)} slice edge paths at {corner}, log in {log}")
-            pins = {name: {"flat": number(value, f"flat hold slack at {name}", log) * scale}
-                    for source, name, value in PIN.findall(text) if source == "flat"}
-            if len({name.split("/")[0] for name in pins}) != len(SLICES):
-                raise Miss(f"flat timing gave hold paths into {len(pins)} slice pins, not into every slice, at {corner}, log in {log}")
+            pins = {"hold": {}, "setup": {}}
+            for source, kind, name, value in PIN.findall(text):
+                if source == "flat":
+                    pins[kind][name] = {"flat": number(value, f"flat {kind} slack at {name}", log) * scale}
+            for kind, rows in pins.items():
+                if len({name.split("/")[0] for name in rows}) != len(SLICES):
+                    raise Miss(f"flat timing gave {kind} paths into {len(rows)} slice pins, not into every slice, at {corner}, log in {log}")
             text, log = own(corner, edges)
             scale = per_ns(text, log)
-            for source, name, value in PIN.findall(text):
-                if name in pins:
-                    pins[name]["view"] = number(value, f"own hold slack at {name}", log) * scale
-            for name, row in pins.items():
-                if "view" not in row:
-                    raise Miss(f"the quad's own analysis gave no hold slack at {name} at {corner}, log in {log}")
+            for source, kind, name, value in PIN.findall(text):
+                if source == "own" and name in pins[kind]:
+                    pins[kind][name]["view"] = number(value, f"own {kind} slack at {name}", log) * scale
+            for kind, rows in pins.items():
+                for name, row in rows.items():
+                    if "view" not in row:
+                        raise Miss(f"the quad's own analysis gave no {kind} slack at {name} at {corner}, log in {log}")
             for kind, slice_name, direction, value in OWN_EDGE.findall(text):
                 edges[(kind, slice_name, direction)]["view"] = number(value, f"own {kind} slack {direction} {slice_name}", log) * scale
             for key, row in edges.items():
@@ -259,21 +263,27 @@ def main():
             lines.append(f"{corner:6} {kind:6} {'quad ' + group:16} {direction:4} "
                          f"{'ports ' + group + ' ' + direction + 'puts (with budgets at the reference registers: ' + format(row['reference'], '.1f') + ')':84} "
                          f"{row['own']:9.1f} {row['view']:9.1f} {difference:+7.1f}{flag}")
-    # every slice input's hold slack: the view must be no more optimistic than flat timing
+    # every slice input's hold slack: the view must be no more optimistic than flat timing. Setup at every
+    # slice input is shown and not judged: the specification judges setup on each slice's worst path (above),
+    # and flat timing judges every path at its real edge.
     summary = []
     for corner in CORNERS:
-        pins = results[corner][3]
-        differences = sorted((row["view"] - row["flat"], name) for name, row in pins.items())
-        optimistic = [(d, n) for d, n in differences if d > LIMIT]
-        for difference, name in optimistic:
-            misses.append(f"{corner} hold into {name}: view {pins[name]['view']:+.1f} ps, flat {pins[name]['flat']:+.1f} ps")
-        summary.append(f"{corner}: hold at {len(pins)} slice inputs, view minus flat from {differences[0][0]:+.1f} ps "
-                       f"({differences[0][1]}) to {differences[-1][0]:+.1f} ps ({differences[-1][1]}), "
-                       f"{len(optimistic)} more optimistic than flat by over {LIMIT:.0f} ps")
-        with open(os.path.join(work, f"pins_{corner}.txt"), "w") as handle:
-            handle.write(f"{'pin':40} {'flat':>9} {'view':>9} {'diff':>7}\n")
-            for difference, name in differences:
-                handle.write(f"{name:40} {pins[name]['flat']:9.1f} {pins[name]['view']:9.1f} {difference:+7.1f}\n")
+        for kind in ("hold", "setup"):
+            pins = results[corner][3][kind]
+            differences = sorted((row["view"] - row["flat"], name) for name, row in pins.items())
+            optimistic = [(d, n) for d, n in differences if d > LIMIT]
+            if kind == "hold":
+                for difference, name in optimistic:
+                    misses.append(f"{corner} hold into {name}: view {pins[name]['view']:+.1f} ps, flat {pins[name]['flat']:+.1f} ps")
+            summary.append(f"{corner}: {kind} at {len(pins)} slice inputs, view minus flat from {differences[0][0]:+.1f} ps "
+                           f"({differences[0][1]}) to {differences[-1][0]:+.1f} ps ({differences[-1][1]}), "
+                           f"{len(optimistic)} more optimistic than flat by over {LIMIT:.0f} ps"
+                           + ("" if kind == "hold" else " (shown, not judged)"))
+            name_of_file = f"pins_{corner}.txt" if kind == "hold" else f"pins_setup_{corner}.txt"
+            with open(os.path.join(work, name_of_file), "w") as handle:
+                handle.write(f"{'pin':40} {'flat':>9} {'view':>9} {'diff':>7}\n")
+                for difference, name in differences:
+                    handle.write(f"{name:40} {pins[name]['flat']:9.1f} {pins[name]['view']:9.1f} {difference:+7.1f}\n")
     with open(os.path.join(work, "view_check.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("view_check: slack in ps; slice edges: analysis = flat timing, view = the quad through the slices' views;")

@@ -121,23 +121,26 @@ if {$mode eq "flat"} {
     }
   }
   # every slice input's worst hold path from outside the slice, at each endpoint inside it
+  # and, since setup arcs depend on the edge at the pin (record 013), the worst setup path too
   if {[info exists ::env(PINS)] && $::env(PINS)} {
-    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-      set worst {}
-      foreach path_end [find_timing_paths -path_delay min -through [get_pins $slice/* -filter "direction == input"] \
-                          -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
-        if {[slice_of [get_full_name [get_property $path_end endpoint]]] ne $slice
-            || [slice_of [get_full_name [get_property $path_end startpoint]]] eq $slice} {
-          continue
+    foreach {delay kind} {min hold max setup} {
+      foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        set worst {}
+        foreach path_end [find_timing_paths -path_delay $delay -through [get_pins $slice/* -filter "direction == input"] \
+                            -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
+          if {[slice_of [get_full_name [get_property $path_end endpoint]]] ne $slice
+              || [slice_of [get_full_name [get_property $path_end startpoint]]] eq $slice} {
+            continue
+          }
+          set pin [crossing $path_end $slice into]
+          set slack [slack_ps $path_end]
+          if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+            dict set worst $pin $slack
+          }
         }
-        set pin [crossing $path_end $slice into]
-        set slack [slack_ps $path_end]
-        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-          dict set worst $pin $slack
+        dict for {pin slack} $worst {
+          puts "VIEW flat pin $kind $pin $slack"
         }
-      }
-      dict for {pin slack} $worst {
-        puts "VIEW flat pin hold $pin $slack"
       }
     }
   }
@@ -215,9 +218,11 @@ if {$mode eq "own"} {
   # the hold slack at every slice input, a check of the slice's view
   if {[info exists ::env(PINS)] && $::env(PINS)} {
     foreach pin [get_pins u_slice*/* -filter "direction == input"] {
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && abs($slack) < 1e6} {
-        puts "VIEW own pin hold [get_full_name $pin] $slack"
+      foreach {property kind} {slack_min hold slack_max setup} {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && abs($slack) < 1e6} {
+          puts "VIEW own pin $kind [get_full_name $pin] $slack"
+        }
       }
     }
   }
