@@ -91,7 +91,7 @@ A chip team reads ``rae_quad.sdc`` for the functional mode and ``rae_quad_shift.
 
 The Liberty views carry the block's on-chip variation in their check arcs (5% on cells and nets and 10% on the typical-only register files and SRAMs), because they are written from copies of the kit's libraries and of the SPEF that hold the derates (plan, section Clocks). Their clock-to-output arcs are nominal, so that the chip's own derate applies to them as to any cell. A clock-to-output arc holds the latest path to its output, so the chip must derate the block's early delays by 0.90, not 0.95, for hold out of the block. Each file's header states this by port group.
 
-The views' check arcs are scalar: ``write_timing_model`` writes one setup and one hold value for each input, taken with a sharp edge at the pin. A slower edge makes the setup arcs optimistic where the pin's first cell slows with it. At the slice's ``rel_stream[1]`` a 198 ps edge read 45 ps optimistic against flat timing (record 013). Each ``rae_quad`` input drives one port buffer, so its arcs depend less on the edge; how much at the chip's edges was not measured. The quad itself is held to flat timing across the slices' edges (``make check-flat-timing``).
+The views' check arcs are scalar: ``write_timing_model`` writes one setup and one hold value for each input, taken with a sharp edge at the pin. A slower edge makes the setup arcs optimistic where the pin's first cell slows with it. At the slice's ``rel_stream[1]`` a 198 ps edge read 45 ps optimistic against flat timing, and at ``rel_epoch[9]``, behind a port buffer's 59 ps edge, the views read 24.5 ps optimistic, 19.5 ps with the 5 ps of setup uncertainty that the quad adds (record 013). Each ``rae_quad`` input drives one port buffer, so its arcs depend less on the edge; how much at the chip's edges was not measured. The quad itself is held to flat timing across the slices' edges (``make check-flat-timing``).
 
 .. code-block:: tcl
 

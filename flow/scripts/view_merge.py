@@ -30,15 +30,16 @@ def same(nominal, derated):
 
 
 # What each view leaves out, by port group, and what its reader adds for it; the figures are the view
-# check's on run 030's layout (tests/checks/view_check.py), and the edge's on run 039's (record 013).
+# check's on run 030's layout (tests/checks/view_check.py), and the edges' on runs 039 and 041 (record 013).
 NOTES = {
     "rae_slice": [
-        "Inputs (wn_*, rel_*, wb_ready, wbk_*, tok_ready, rst_n, scan_in*): the setup arcs read up to 10 ps",
-        "optimistic against flat timing (9.6 ps), from the clock pin's edge and the pins' parasitics; the",
-        "reader adds 5 ps of setup uncertainty at clk_core. The hold arcs read 3 to 43 ps pessimistic.",
-        "The check arcs are scalar, written for a sharp edge at each pin, and a slower edge makes the setup",
-        "arcs optimistic: by 45 ps at a 198 ps edge on rel_stream[1] (run 039). The reader times its paths",
-        "into the block flat, at their real edges, or keeps the edges sharp.",
+        "Inputs (wn_*, rel_*, wb_ready, wbk_*, tok_ready, rst_n, scan_in*): on each slice's worst path the",
+        "setup arcs read up to 10 ps optimistic against flat timing (9.6 ps), from the clock pin's edge and",
+        "the pins' parasitics; the reader adds 5 ps of setup uncertainty at clk_core. The hold arcs read 3 to",
+        "45 ps pessimistic. The check arcs are scalar, written for a sharp edge at each pin, and a slower",
+        "edge makes the setup arcs more optimistic: with the 5 ps added, by up to 19.5 ps at rel_epoch[9]",
+        "behind a 59 ps edge (run 041), and by 40.5 ps at a 198 ps edge on rel_stream[1] (run 039). The",
+        "reader times its paths into the block flat, at their real edges, or keeps the edges sharp.",
         "Outputs (tok_*, wb_*, wn_ready, rel_ready, wbk_ready, scan_out*): each clock-to-output arc holds the",
         "latest path, so hold out of the block reads up to 23 ps optimistic at SS and 12 ps at FF; the reader",
         "derates this cell's early delays by 0.90 (set_timing_derate -early -cell_delay 0.90). Setup out",
