@@ -404,6 +404,36 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - 0 router, 269 nets rerouted by the ECO stage, DRC clean
      - the first path stops on GRT-0228 again; repair and routing in one session stop on EST-0104; two sessions pass; 25 fallback hold buffers in the ECO stage; scratch sign-off: slack PASS, 27 checks, levels and record failing for the scratch build's missing slice run
+   * - 039
+     - b96244a
+     - both levels, ``make signoff`` in a fresh clone
+     - sign-off and every own check (3 h 03 min, exit 2)
+     - slice +18.3, quad +12.2 (signoff); quad flat timing -6.0 at ``u_slice2``'s input
+     - 0
+     - slice +12.1, quad +12.0 (signoff, FF)
+     - 0
+     - slice 0 router, quad 0 router after the route stage's second path (GRT-0228 again), DRC clean
+     - SIGNOFF PASS at both levels (28 and 29 checks), ``--record`` PASS at both, ``--release`` PASS at the slice; scan shift and four-state simulations PASS; own checks flat-timing and views FAIL: fallback hold buffers gave three slices' ``rel_stream[1]`` a 198 ps edge, at which the slice view's scalar setup arc reads 45 ps optimistic
+   * - 040
+     - 50209cf
+     - rae_quad, ECO, finish and GDS on a copy of run 039's build, 4 threads (10 for routing)
+     - sign-off, stopped
+     - -0.7 (ECO stage's extraction); -1.1 (signoff, func SS)
+     - 0
+     - +12.0 (ECO stage's extraction, FF)
+     - 0
+     - 0 router, DRC not run
+     - a ``BUFx4`` after 21 of the 25 fallback hold buffers, every one at a slice pin; at the light ``wn_sectors`` pins it only cost setup
+   * - 041
+     - 6fb8f69
+     - rae_quad, ECO, finish, GDS, sign-off, hand-off views, own checks and scan shift on a copy of run 039's build, 4 threads (10 for routing, 8 for sign-off)
+     - sign-off and every own check
+     - +12.6 (ECO stage's extraction); +12.4 (signoff, func SS); flat +8 on the ports into the slices
+     - 0
+     - +12.0 (signoff, FF)
+     - 0
+     - 0 router, 276 nets rerouted by the ECO stage, DRC clean
+     - a ``BUFx4`` after 7 of the 25 fallback hold buffers (``rel_stream[1:2]``, 159 to 202 ps edges alone); SIGNOFF PASS, 29 checks; ``make checks`` passed, flat timing and views among them; scan shift PASS; a scratch build, not a clean run
 
 Records
 -------
@@ -420,3 +450,4 @@ Records
 * :doc:`010-clean-pass` gives the quad's clock tree without the roots' double spacing, which removed the routing hotspot, the clean run of commit 7d803aa that passed sign-off at both levels with every own check, and release 1.0 at commit 8607beb (runs 028 to 030).
 * :doc:`011-release-1-1` gives the spare cells, the timing views with on-chip variation, the stand-alone hand-off SDC, the metal-only ECO stage and its trial, and the clean run of commit 40be7bd, whose quad missed hold at six of ``u_slice2``'s input pins (runs 031 to 034).
 * :doc:`012-release-1-1-run` gives the clean run of e79e0f1 that the view merge stopped, the ECO stages reading the constraints before the parasitics and the trials of the fix, the clean run of 2ed4462 whose slice passed sign-off, recording and the release check and whose quad stopped on an incremental global routing fault, and the route stage's second path (runs 035 to 038).
+* :doc:`013-release-1-1-flat` gives the clean run of b96244a, which passed sign-off at both levels and failed the flat timing and view checks on the edges that the ECO stage's hold buffers gave the slices' pins, and the trials of the fix (runs 039 to 041).
