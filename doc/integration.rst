@@ -3,7 +3,7 @@ Integration notes
 
 ``rae_quad`` is the release-acquire ordering engine of one L2 quad, delivered as a hard macro for ASAP7. The chip holds sixteen of them, eight on each die. Each contains four placed copies of the hardened slice engine ``rae_slice``, one for each L2 slice of the quad, and the top's logic with its two register files. Behaviour at the ports and registers is specified in the interface specification, and structure and budgets in the design plan.
 
-Figures come from run 028, ``make signoff`` from a clean checkout of commit 7d803aa, which signed off both levels and whose layouts are the ones handed off, unless a figure names another run (``runs/runs.rst``). The slice's layout in run 028 equals that of run 009. Figures that rest on the macros' typical-only views are estimates.
+Figures come from run 042, ``make signoff`` from a clean checkout of commit ccb1447, which signed off both levels for release 1.1 and whose layouts are the ones handed off, unless a figure names another run (``runs/runs.rst``). Release 1.0's figures came from run 028 (commit 7d803aa) and are in that commit's notes. Figures that rest on the macros' typical-only views are estimates.
 
 Outline and orientation
 -----------------------
@@ -182,19 +182,19 @@ The IR-drop figures assume supply bumps on a 40 um pitch from (20, 20), VDD wher
      - 1.45% (10.2 mV)
      - 1.17% (8.2 mV)
      - 1.9%
-     - 028
+     - 042
    * - static drop in the slice
      - 0.41% (2.9 mV)
      - 0.40% (2.8 mV)
      - 0.6%
-     - 028
+     - 042
    * - sum of both levels
-     - 1.87%
+     - 1.86%
      - 1.57%
      - 2.5%
-     - 028
+     - 042
 
-The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In run 032 the worst point of both nets lies at the token vector's register file (x 182.4, y 158.1 um), 10.2 mV on VDD and 8.2 mV on VSS, as ``runs/regions.py`` finds it in sign-off's voltage maps. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
+The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In release 1.1 (run 042) the worst point of both nets lies at the token vector's register file (x 182.4, y 158.1 um), 10.2 mV on VDD and 8.2 mV on VSS, as in run 032, as ``runs/regions.py`` finds it in sign-off's voltage maps. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
 
 Clocks
 ------
@@ -210,20 +210,20 @@ Clocks
    * - ``clk_core``
      - notch west edge, M4, y 103.068, at the inner corner
      - 1,250 ps
-     - 569 / 416 / 331 ps
-     - 55 ps
+     - 567 / 415 / 329 ps
+     - 37 ps
    * - ``clk_axi``
      - south edge, AXI4-Lite channel, M3, x 136.557
      - 2,500 ps
      - 143 / 103 / 81 ps
-     - 8 ps
+     - 9 ps
    * - ``clk_dl``
      - notch south edge, M5, x 216.684
      - 1,111 ps
-     - 196 / 141 / 111 ps
+     - 197 / 142 / 111 ps
      - 15 ps
 
-The arrivals and skews are those of run 028's sign-off report (the port register skew limits are 62.5, 125 and 55.6 ps). Over all registers of the top the skew is 99 ps and the worst clock-pin transition 27 ps at TT. Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 303 ps at SS.
+The arrivals and skews are those of run 042's sign-off report (the port register skew limits are 62.5, 125 and 55.6 ps). Over all registers of the top the skew is 79 ps and the worst clock-pin transition 36 ps at TT (at ``u_die_link.u_rx.crc_failed_reg``, limit 60 ps). Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 300 ps at SS.
 
 ``clk_axi`` is ``clk_core`` divided by 2 outside the block. The constraints define it as a clock generated from the ``clk_core`` port, divided by 2 with no shift or inversion, so each rising edge of ``clk_axi`` at its port coincides with every second rising edge of ``clk_core`` at its port. The chip's divider should keep that phase at the block's pins. Every path between the two clocks passes a synchronizer and is bounded by ``set_max_delay 1250 -ignore_clock_latency`` without a hold check, so a phase error of the divider moves no path inside the block. It moves only the chip's own AXI4-Lite paths. ``clk_dl`` is asynchronous to both.
 
@@ -412,7 +412,7 @@ Scan
      - 766
      - as sent
 
-Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 028, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 028's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
+Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 042, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 042's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
 
 Spare cells
 -----------
@@ -437,8 +437,8 @@ The groups are placed on a fine pitch in the channels between blocks, macros and
    * - ``rae_quad``
      - 29
      - 290
-     - 1.49%
-     - 26.3 um
+     - 1.48%
+     - 27.6 um
 
 A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the ``clk_core`` tree, and its reset is built from the group's ``nor2`` or ``aoi21``, as the function's registers are reset synchronously.
 
@@ -454,19 +454,19 @@ Estimates from the typical-only macro views
      - value
      - run
    * - timing of the slice's paths through its arrays (the array pipeline's decision and data paths)
-     - within the slice's +9.2 ps setup and +6.2 ps hold at SS
-     - 028
+     - within the slice's +18.3 ps setup at SS and +12.1 ps hold at FF
+     - 042
    * - timing of the quad's paths through the token vector and the replay buffer
-     - within the quad's +24.0 ps setup at SS and +1.9 ps hold at FF
-     - 028
+     - within the quad's +12.4 ps setup at SS and +12.0 ps hold at FF
+     - 042
    * - slice power at the typical corner, workload
      - 25.5 mW, 21.2 mW of it in the arrays
-     - 028
+     - 042
    * - quad power at the typical corner, workload
      - 120.2 mW, 115.1 mW of it in the slices and register files
-     - 028
+     - 042
    * - static IR drop, from 3 mW for each ``fakeram_256x64`` and 2 mW for each register file
      - 1.45% VDD, 1.17% VSS in the top, 0.41% in the slice
-     - 028
+     - 042
 
 Cycle counts (grant latency, token and writeback rates, the die-link round trip) come from simulation and the RTL and do not depend on these views.
