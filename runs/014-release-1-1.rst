@@ -29,7 +29,7 @@ The slice edges in flat timing (``runs/excerpts/rae_quad_flat_slice_edges_func_S
 Release 1.1
 -----------
 
-Run 042 meets every item that release 1.1 asks of its clean run: SIGNOFF PASS at both levels with ``signoff/pending`` empty, every own check passing with the view and SDC checks among them, both scan shift simulations passing, ``--record`` at both levels and ``--release`` passing at both. Release 1.1 is the commit that carries these figures, the README's targets table, the layout pictures and the excerpts of run 042; it changes no file that the flow or the checks read except ``runs/signoff.csv``, which ``signoff run`` compares, and whose figures it takes from run 042's ``--record``. ``signoff run --release`` was run again at both levels on that commit, on run 042's build, before the README declared it.
+Run 042 meets every item that release 1.1 asks of its clean run: SIGNOFF PASS at both levels with ``signoff/pending`` empty, every own check passing with the view and SDC checks among them, both scan shift simulations passing, ``--record`` at both levels and ``--release`` passing at both. Release 1.1 is the commit that carries these figures, the README's targets table, the layout pictures and the excerpts of run 042; it changes no file that the flow or the checks read except ``runs/signoff.csv``, which ``signoff run`` compares, and whose figures it takes from run 042's ``--record``. That commit is feebc5a. ``signoff run --release`` was run again at both levels on it, in a fresh clone on run 042's build, each level with its own output folder at 4 threads, and passed with 28 checks at the slice and 29 at the quad. CI passed on it, 9 of 9 steps in 1,342 s, in a fresh clone with an empty HOME. The commit after it declares release 1.1 at feebc5a in the README.
 
 Not done in this record: a second clean run of the release commit itself. Its code is that of ccb1447, and run 042's build is the one handed off.
 

@@ -8,7 +8,12 @@ The picture shows the routed quad top of run 042 (commit ccb1447, release 1.1, m
 
 ## Status
 
-**Release 1.1 has passed its clean run; this commit carries its figures.** `signoff run --release` at both levels on this commit and CI are still to run, and the table of releases names the commit once they pass. Until then release 1.0, at commit 8607beb, is the current release.
+**Release 1.1 is declared at commit feebc5a**, the current release. At that commit:
+
+- `signoff run --release` gave SIGNOFF PASS at both levels, on run 042's build: 28 checks at the slice and 29 at the quad.
+- CI passed: 9 of 9 steps in 22 minutes, in a fresh clone with an empty HOME.
+
+Release 1.0 stays at commit 8607beb and builds from it.
 
 Run 042 is `make signoff` from a fresh clone of commit ccb1447 into an empty build folder, nothing merged in and no stamp set by hand (3 h 18 min, exit status 0). Record 014 gives it stage by stage.
 
@@ -16,12 +21,12 @@ Run 042 is `make signoff` from a fresh clone of commit ccb1447 into an empty bui
 - Every own check passed: four-state simulation, targets, IR split, flat timing, clock pins, the quad's LEF, the hand-off SDC read back in OpenSTA (within 0.436 ps of sign-off) and the timing views against flat timing (worst 16.0 ps, none more than 5 ps optimistic). Both scan shift simulations passed.
 - `signoff run --record` passed at both levels (27 and 28 checks) and wrote `runs/signoff.csv`. `signoff run --release` then passed at both levels on run 042's build (28 and 29 checks), from a second clone of ccb1447 whose `runs/signoff.csv` held the figures just recorded.
 
-This commit differs from ccb1447 only in documents, excerpts, the pictures and `runs/signoff.csv`. No second clean run of this commit was made.
+Commit feebc5a differs from ccb1447 only in documents, excerpts, the pictures and `runs/signoff.csv`. No second clean run of feebc5a was made; the commits after it change documents only.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
 | 1.0 | 8607beb | the first signed-off release of both levels, with hand-off views and integration notes | `git checkout 8607beb`, then `make signoff` |
-| 1.1 | not yet named | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the ECO stage's hold repair with a fallback buffer, timed with the parasitics read before the constraints, and with a `BUFx4` after a fallback buffer that would give a slice's pin a slow edge; a second path of the route stage for a fault of the incremental global router; the RTL unchanged | `git checkout` the release commit, then `make signoff` |
+| 1.1 | feebc5a | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the ECO stage's hold repair with a fallback buffer, timed with the parasitics read before the constraints, and with a `BUFx4` after a fallback buffer that would give a slice's pin a slow edge; a second path of the route stage for a fault of the incremental global router; the RTL unchanged | `git checkout feebc5a`, then `make signoff` |
 
 Four clean runs toward release 1.1 came before run 042 (records 011 to 013). Run 032 (commit 40be7bd) missed hold at six of `u_slice2`'s input pins at FF; run 035 (e79e0f1) stopped at the slice's TT view on a rounding in the view merge; run 036 (2ed4462) stopped in the quad's route stage on an incremental global routing fault (GRT-0228); run 039 (b96244a) passed sign-off at both levels but failed flat timing and the view check on 198 ps edges that the ECO stage's hold buffers gave three slices' `rel_stream[1]`. Each led to a change of the flow that run 042 carries.
 
@@ -49,7 +54,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- No clean run of the release commit itself was made; its code is that of ccb1447, whose clean run is run 042.
+- No clean run of the release commit feebc5a itself was made; its code is that of ccb1447, whose clean run is run 042.
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads optimistic where the slice's first stage is slow. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 16 ps pessimistic at some port groups (record 011 gives the causes).
 - The views' check arcs are scalar, taken with a sharp edge at each pin, and a slower edge makes a setup arc optimistic (45 ps at a 198 ps edge in run 039). The quad's own port buffers drive some slice pins with edges up to 115 ps (`rel_epoch[11]`, `tok_ready`). The view check shows setup at every slice input without judging it: in run 042, 64 of 199 inputs read more than 5 ps optimistic at SS, up to 19.5 ps at `u_slice3/rel_epoch[9]` (24.5 ps without the 5 ps that the quad adds), where setup has over 200 ps of slack. Flat timing judges every path at its real edge. Each view's header and the integration notes state this.
 - The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 042 `make check-sdc` read the files back within 0.436 ps of sign-off at both levels, modes and corners.
