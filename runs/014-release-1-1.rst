@@ -33,4 +33,6 @@ Run 042 meets every item that release 1.1 asks of its clean run: SIGNOFF PASS at
 
 Not done in this record: a second clean run of the release commit itself. Its code is that of ccb1447, and run 042's build is the one handed off.
 
+Run 043 was ``make signoff`` from a fresh clone of feebc5a on a copy of run 042's build (00:06 to 01:03 UTC). It is not a clean run. Since a stage is redone when its inputs' content changes, the run shows which flow inputs feebc5a changed: make reran no flow stage, only the two sign-off runs, the hand-off steps that follow them and the own checks. Both levels gave SIGNOFF PASS (28 and 29 checks), with the record check against feebc5a's ``runs/signoff.csv``. Their figures equal run 042's in every figure but the RTL simulation's run time (95 figures at the slice and 101 at the quad compared). Every own check and both scan shift simulations passed, with the same verdict lines as run 042.
+
 What stays open is listed in the README: the views' scalar check arcs, which read optimistic behind slower edges; the slice's ECO stage stopping once on DRT-1231 in every clean run; the route stage's second path at the quad for OpenROAD's incremental global routing fault; and the causes not yet traced (the resizer passing the long scan-enable net, the router reading its own routing as violations, RSZ-0064 at the port paths into ``u_slice2``).

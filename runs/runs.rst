@@ -444,6 +444,16 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - slice 0 router, quad 0 router after the route stage's second path (GRT-0228 again), DRC clean
      - release 1.1: SIGNOFF PASS at both levels (28 and 29 checks), ``--record`` PASS at both (27 and 28), ``--release`` PASS at both (28 and 29); every own check, both scan shift simulations and the four-state simulations PASS; the quad's ECO stage put a ``BUFx4`` after 7 of its 25 fallback hold buffers, as in run 041
+   * - 043
+     - feebc5a
+     - both levels, ``make signoff`` in a fresh clone on a copy of run 042's build
+     - sign-off and every own check (57 min, exit 0)
+     - slice +18.3, quad +12.4 (signoff)
+     - 0
+     - slice +12.1, quad +12.0 (signoff, FF)
+     - 0
+     - no flow stage rerun; layouts those of run 042
+     - the release commit's inputs to the flow equal ccb1447's: SIGNOFF PASS at both levels (28 and 29 checks) with every figure equal to run 042's but the RTL simulation time; every own check and both scan shift simulations PASS; not a clean run
 
 Records
 -------
@@ -461,4 +471,4 @@ Records
 * :doc:`011-release-1-1` gives the spare cells, the timing views with on-chip variation, the stand-alone hand-off SDC, the metal-only ECO stage and its trial, and the clean run of commit 40be7bd, whose quad missed hold at six of ``u_slice2``'s input pins (runs 031 to 034).
 * :doc:`012-release-1-1-run` gives the clean run of e79e0f1 that the view merge stopped, the ECO stages reading the constraints before the parasitics and the trials of the fix, the clean run of 2ed4462 whose slice passed sign-off, recording and the release check and whose quad stopped on an incremental global routing fault, and the route stage's second path (runs 035 to 038).
 * :doc:`013-release-1-1-flat` gives the clean run of b96244a, which passed sign-off at both levels and failed the flat timing and view checks on the edges that the ECO stage's hold buffers gave the slices' pins, and the trials of the fix (runs 039 to 041).
-* :doc:`014-release-1-1` gives the clean run of ccb1447, which passed sign-off, ``--record`` and ``--release`` at both levels with every own check and both scan shift simulations, and release 1.1 (run 042).
+* :doc:`014-release-1-1` gives the clean run of ccb1447, which passed sign-off, ``--record`` and ``--release`` at both levels with every own check and both scan shift simulations, and release 1.1 (runs 042 and 043).

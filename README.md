@@ -21,7 +21,7 @@ Run 042 is `make signoff` from a fresh clone of commit ccb1447 into an empty bui
 - Every own check passed: four-state simulation, targets, IR split, flat timing, clock pins, the quad's LEF, the hand-off SDC read back in OpenSTA (within 0.436 ps of sign-off) and the timing views against flat timing (worst 16.0 ps, none more than 5 ps optimistic). Both scan shift simulations passed.
 - `signoff run --record` passed at both levels (27 and 28 checks) and wrote `runs/signoff.csv`. `signoff run --release` then passed at both levels on run 042's build (28 and 29 checks), from a second clone of ccb1447 whose `runs/signoff.csv` held the figures just recorded.
 
-Commit feebc5a differs from ccb1447 only in documents, excerpts, the pictures and `runs/signoff.csv`. No second clean run of feebc5a was made; the commits after it change documents only.
+Commit feebc5a differs from ccb1447 only in documents, excerpts, the pictures and `runs/signoff.csv`; the commits after it change documents only. No second clean run of feebc5a was made. Run 043, `make signoff` from a fresh clone of feebc5a on a copy of run 042's build, reran no flow stage and passed sign-off at both levels, every own check and both scan shift simulations, with every sign-off figure equal to run 042's but the RTL simulation time.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- No clean run of the release commit feebc5a itself was made; its code is that of ccb1447, whose clean run is run 042.
+- No clean run of the release commit feebc5a itself was made; its code is that of ccb1447, whose clean run is run 042, and run 043 on a copy of run 042's build reran no flow stage for it.
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads optimistic where the slice's first stage is slow. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 16 ps pessimistic at some port groups (record 011 gives the causes).
 - The views' check arcs are scalar, taken with a sharp edge at each pin, and a slower edge makes a setup arc optimistic (45 ps at a 198 ps edge in run 039). The quad's own port buffers drive some slice pins with edges up to 115 ps (`rel_epoch[11]`, `tok_ready`). The view check shows setup at every slice input without judging it: in run 042, 64 of 199 inputs read more than 5 ps optimistic at SS, up to 19.5 ps at `u_slice3/rel_epoch[9]` (24.5 ps without the 5 ps that the quad adds), where setup has over 200 ps of slack. Flat timing judges every path at its real edge. Each view's header and the integration notes state this.
 - The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 042 `make check-sdc` read the files back within 0.436 ps of sign-off at both levels, modes and corners.
