@@ -64,3 +64,45 @@ eco-cross-%:
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco_cross_$* > $(BUILD)/eco/cross/$*/signoff.log 2>&1; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(BUILD)/eco/cross/$*/signoff.log
 	python3 eco/rae_quad/expect_bench_fail.py --case $* --out $(BUILD)/signoff/eco_cross_$* $(ECO_CROSS_FAILS_$*)
+
+# Cross checks on netlists. Each case runs sign-off's design and gatesim checks with the sources of its patches and
+# the layout folder given (files.synth, files.odb: release 1.1's quad or the changed one), and passes only if the
+# design check passes and gatesim fails at exactly the runs listed, on both netlists, each start that fails with the
+# text given in its first error. They need the routed quads (make signoff-flow release-1-2); make does not run them
+# within make signoff, since each takes gatesim's time of the whole bench.
+ECO_NET_CASES ?= bench_12_on_net_11 bench_11_on_net_12 rules_11_on_net_12
+ECO_NET_BASE ?= $(BUILD)/rae_quad
+ECO_NET_ECO ?= $(BUILD)/rae_quad_eco
+
+# release 1.2's bench on release 1.1's netlists: both changes seen
+ECO_NET_PATCHES_bench_12_on_net_11 ?= $(ECO_QUAD_PATCHES)
+ECO_NET_LAYOUT_bench_12_on_net_11 = $(ECO_NET_BASE)
+ECO_NET_FAILS_bench_12_on_net_11 = $(ECO_CROSS_FAILS_bench_12_on_rtl_11)
+# release 1.1's bench as it is on the changed quad's netlists: its axi run writes read-only registers expecting OKAY
+ECO_NET_PATCHES_bench_11_on_net_12 ?= $(eco_quad_rtl)
+ECO_NET_LAYOUT_bench_11_on_net_12 = $(ECO_NET_ECO)
+ECO_NET_FAILS_bench_11_on_net_12 = $(ECO_CROSS_FAILS_bench_11_on_rtl_12)
+# release 1.1's rules with the new runs on the changed quad's netlists: both changes seen
+ECO_NET_PATCHES_rules_11_on_net_12 ?= $(eco_quad_rtl) $(eco_quad_runs)
+ECO_NET_LAYOUT_rules_11_on_net_12 = $(ECO_NET_ECO)
+ECO_NET_FAILS_rules_11_on_net_12 = $(ECO_CROSS_FAILS_rules_11_on_rtl_12)
+
+.PHONY: eco-cross-net
+
+eco-cross-net:
+	@failed=""; for case in $(ECO_NET_CASES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-cross-net-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-cross-net failed:$$failed"; exit 1; fi; echo "eco-cross-net passed: $(ECO_NET_CASES)"
+
+eco-cross-net-%:
+	@rm -rf $(BUILD)/signoff/eco_net_$*
+	@[ -n "$(ECO_NET_FAILS_$*)" ] || { echo "eco-cross-net $*: no such case"; exit 1; }
+	@[ -f $(ECO_NET_LAYOUT_$*)/final.odb ] && [ -f $(ECO_NET_LAYOUT_$*)/synth.v ] || \
+	  { echo "eco-cross-net $*: FAILED, no netlists in $(ECO_NET_LAYOUT_$*)"; exit 1; }
+	python3 eco/apply.py --out $(BUILD)/eco/cross_net/$*/src $(ECO_NET_PATCHES_$*) || \
+	  { echo "eco-cross-net $*: FAILED to apply"; exit 1; }
+	-signoff run signoff/rae_quad_eco.toml -D src=$(BUILD)/eco/cross_net/$*/src -D eco=$(ECO_NET_LAYOUT_$*) \
+	  --only design,gatesim -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco_net_$* > $(BUILD)/eco/cross_net/$*/signoff.log 2>&1; \
+	  grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(BUILD)/eco/cross_net/$*/signoff.log
+	python3 eco/rae_quad/expect_bench_fail.py --check gatesim --case $* --out $(BUILD)/signoff/eco_net_$* $(ECO_NET_FAILS_$*)
