@@ -633,7 +633,7 @@ Release 1.2 changes two register behaviours of the quad after release 1.1 was ha
    * - ``model.patch``
      - the reference model's rules of release 1.2, and its runner's options for the copy
 
-The patched RTL is synthesized by the quad's own synthesis script into ``build/rae_quad_eco/synth.v``. The change is ``eco/rae_quad/release_1_2.eco``, written by hand in the metal-only stage's edit format against release 1.1's netlist, and ``make release-1-2`` applies it with ``make metal-eco`` into ``build/rae_quad_eco``. Sign-off of the changed quad (``signoff/rae_quad_eco.toml``) proves its netlist equivalent to that synthesis and to the patched RTL, runs the patched bench on both netlists, and holds the base layers, placement, ports, pins, pin order and outline to release 1.1's quad. Two faults of that configuration drop one RTL patch each and must fail the bench, and ``make eco-cross`` shows each release's bench failing on the other's RTL.
+The patched RTL is synthesized by the quad's own synthesis script into ``build/rae_quad_eco/synth.v``. The change is ``eco/rae_quad/release_1_2.eco``, written by hand in the metal-only stage's edit format against release 1.1's netlist, and ``make release-1-2`` applies it with ``make metal-eco`` into ``build/rae_quad_eco``. Sign-off of the changed quad (``signoff/rae_quad_eco.toml``) proves its netlist equivalent to that synthesis and to the patched RTL, runs the patched bench on both netlists, and holds the base layers, placement, ports, pins, pin order and outline to release 1.1's quad. Two faults of that configuration drop one RTL patch each and must fail the bench, ``make eco-cross`` shows each release's bench failing on the other's RTL, and ``make eco-cross-net`` on the other's netlists with sign-off's gatesim.
 
 The response error is loaded at every access from the complement of the address decode's ``select_any``. The change taps the decode's ``~select_enable`` and ``~select_timeout`` and ``request_write_reg``'s QN output, and a NAND, a NOR and an AO22 of one spare group give ``~select_any | (request_write & ~select_enable & ~select_timeout)``. The register loads only when an access is made, so ``request_write`` stands for the write access there.
 

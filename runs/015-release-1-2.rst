@@ -44,7 +44,7 @@ The patched RTL passed the patched bench (10 runs), the reference model on every
      - ``axi``, ``ro_writes``, ``timeout_saturation``
      - ``answers 0, not SLVERR``; ``ACQUIRE_TIMEOUTS reads 0, expected 65535``
 
-Release 1.1's bench has no run that takes the count past 0xFFFF, so it sees only the first change; with the new runs under release 1.1's rules it sees both. ``timeout_saturation`` runs 328,889 core cycles and 65,538 timeout grants, 30 to 33 s at RTL, and all ten runs take 45 to 56 s together, over the 40 s that sign-off asks for. It stays in the bench so that gatesim and the mutants run it, and gatesim on the synthesized netlist took 152 s for all runs from four starts. A trial of the change cross checks on netlists with sign-off's gatesim was not made; the cross cases above run on RTL.
+Release 1.1's bench has no run that takes the count past 0xFFFF, so it sees only the first change; with the new runs under release 1.1's rules it sees both. ``timeout_saturation`` runs 328,889 core cycles and 65,538 timeout grants, 30 to 33 s at RTL, and all ten runs take 45 to 56 s together, over the 40 s that sign-off asks for. It stays in the bench so that gatesim and the mutants run it, and gatesim on the synthesized netlist took 152 s for all runs from four starts. The cross cases above run on RTL; the section below runs them on the netlists.
 
 The change (run 045)
 --------------------
@@ -125,11 +125,42 @@ The hand-off views of the changed quad were written by ``make release-handoff`` 
 
 The floorplan and bump checks passed too (exit status 0). The figures equal release 1.1's, because the changed paths have hundreds of picoseconds of slack and lie inside the top.
 
+Each release's bench on the other's netlists (run 047)
+-----------------------------------------------------
+
+``make eco-cross-net`` runs sign-off's design and gatesim checks with one release's bench and the other release's netlists: ``files.synth`` and the netlist of ``files.odb`` are release 1.1's quad (``build/rae_quad``) or the changed quad (``build/rae_quad_eco``). A case passes only if gatesim fails at exactly the runs listed, on both netlists, and every start that fails (three random starts and all ones) holds the case's text in its first error; ``eco/rae_quad/expect_bench_fail.py --check gatesim`` judges it. Run 047 ran its three cases from a clone of 5acb823 on run 045's build, whose base quad is run 044's, at 4 jobs each, one after the other. Each passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - netlists
+     - runs that failed, on both netlists from all four starts
+     - first error
+     - gatesim time
+   * - release 1.2's bench
+     - release 1.1's quad
+     - ``axi``, ``ro_writes``, ``timeout_saturation``
+     - ``write of read-only 04 answers 0, not SLVERR``; ``ACQUIRE_TIMEOUTS reads 0, expected 65535``
+     - 393 s
+   * - release 1.1's bench as it is
+     - the changed quad
+     - ``axi``
+     - ``write of 04 answers 2``
+     - 156 s
+   * - release 1.1's rules with the new runs
+     - the changed quad
+     - ``axi``, ``ro_writes``, ``timeout_saturation``
+     - ``write of 04 answers 2``; ``ACQUIRE_TIMEOUTS reads 65535, expected 65536``
+     - 370 s
+
+Release 1.2's bench therefore fails on release 1.1's netlists at both changes. Release 1.1's bench as it is fails on the changed netlists at the first change only, since none of its runs takes the count past 0xFFFF; release 1.1's rules with the two new runs fail there at both. The judge was seen to fail on bad expectations against the first case's output: with ``answers 2`` expected of ``axi`` it reported the eight logs whose first error does not hold it, and with ``timeout_saturation`` left out of the list it reported that run's failure as unexpected on both netlists. Against run 045's sign-off output, where gatesim passed, it reported that gatesim did not fail.
+
 Not done
 --------
 
 - Release 1.2 is not declared. It needs one uninterrupted ``make signoff`` from a fresh clone of the release-1.2 code, which now runs release 1.1's flow, ``make release-1-2``, both hand-offs, both sets of own checks and both scan shift simulations. Run 044 and run 045 together cover those steps, but run 045 ran on a copy of run 044's build from later commits, and its own checks ran as single targets.
 - ``signoff run --release`` of the changed quad was not run.
-- The trial of the two netlists against each other's bench with sign-off's gatesim was not made; the cross cases ran on RTL.
+- ``make eco-cross-net`` is not part of ``make signoff``; run 047 ran it on run 045's build, not on the build of a clean run of the release-1.2 code.
 - The scripts that found the tapped nets were not kept (plan, section ECOs and spare cells).
 

@@ -474,6 +474,16 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - the first routes left a short on M2 (group 16) and then 11 corner spacing errors with held wires; the final pass cleared them and moved 9 other nets; 0 router violations
      - 19 spares of five groups, 45 nets routed again; 18 base layers equal to release 1.1's; SIGNOFF PASS, 30 checks (the ``--record`` run; inside ``make release-1-2`` every check but record, before the figures were recorded); every own check on the changed quad and its scan shift simulation PASS
+   * - 047
+     - 5acb823
+     - ``rae_quad`` and ``rae_quad_eco``, ``make eco-cross-net`` on run 045's build
+     - gatesim of each release's bench on the other's netlists
+     -
+     -
+     -
+     -
+     -
+     - all three cases failed at exactly the runs expected, on both netlists from all four starts (record 015)
 
 Records
 -------
@@ -492,4 +502,4 @@ Records
 * :doc:`012-release-1-1-run` gives the clean run of e79e0f1 that the view merge stopped, the ECO stages reading the constraints before the parasitics and the trials of the fix, the clean run of 2ed4462 whose slice passed sign-off, recording and the release check and whose quad stopped on an incremental global routing fault, and the route stage's second path (runs 035 to 038).
 * :doc:`013-release-1-1-flat` gives the clean run of b96244a, which passed sign-off at both levels and failed the flat timing and view checks on the edges that the ECO stage's hold buffers gave the slices' pins, and the trials of the fix (runs 039 to 041).
 * :doc:`014-release-1-1` gives the clean run of ccb1447, which passed sign-off, ``--record`` and ``--release`` at both levels with every own check and both scan shift simulations, and release 1.1 (runs 042 and 043).
-* :doc:`015-release-1-2` gives release 1.1 rebuilt exactly on a newly installed machine and release 1.2's metal-only change of the quad, its patched sources, the mapping onto spare cells and its sign-off (runs 044 and 045).
+* :doc:`015-release-1-2` gives release 1.1 rebuilt exactly on a newly installed machine and release 1.2's metal-only change of the quad, its patched sources, the mapping onto spare cells, its sign-off and each release's bench on the other's netlists (runs 044 to 047).
