@@ -106,3 +106,18 @@ eco-cross-net-%:
 	  --only design,gatesim -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco_net_$* > $(BUILD)/eco/cross_net/$*/signoff.log 2>&1; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(BUILD)/eco/cross_net/$*/signoff.log
 	python3 eco/rae_quad/expect_bench_fail.py --check gatesim --case $* --out $(BUILD)/signoff/eco_net_$* $(ECO_NET_FAILS_$*)
+
+# The changed quad's scan paths against release 1.1's: every scan flip-flop's SI, SE and CLK, every scan and clock
+# pin of the slices and register files, and every scan output, traced back through their cones in both routed
+# netlists (tests/checks/scan_same.py). It needs the routed quads (make signoff-flow release-1-2).
+.PHONY: check-scan-same check-scan-same-bad
+check-scan-same:
+	python3 tests/checks/scan_same.py --base $(ECO_NET_BASE)/final.v --changed $(ECO_NET_ECO)/final.v --top rae_quad
+
+# the check on planted changes of a small netlist written for it, each of which must fail (SCAN_SAME_NETLIST and
+# SCAN_SAME_TOP take a routed netlist instead)
+SCAN_SAME_NETLIST ?= tests/cases/scan_same/tiny.v
+SCAN_SAME_TOP ?= tiny
+check-scan-same-bad:
+	python3 tests/cases/scan_same/bad_inputs.py --netlist $(SCAN_SAME_NETLIST) --top $(SCAN_SAME_TOP) \
+	  --work $(BUILD)/checks/scan_same_bad

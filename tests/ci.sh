@@ -46,6 +46,7 @@ step "slice flow through global placement" make flow-ci
 step "slice early sign-off" signoff run signoff/rae_slice.toml --early build/rae_slice/global_place.odb -j "$jobs"
 step "SPEF stitcher of the flat timing check" make check-spef-stitch
 step "LEF check on bad inputs" make check-lef-bad
+step "scan path check on bad inputs" make check-scan-same-bad
 step "quad synthesis" make synth-rae_quad
 step "release 1.2 quad synthesis" make synth-rae_quad_eco
 step "quad early sign-off" signoff run signoff/rae_quad.toml --early build/rae_quad/synth.v -j "$jobs"
