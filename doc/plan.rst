@@ -671,6 +671,6 @@ Synthesis folded the counted grant into the start of the counter's carry chain. 
      - ``~tkn_gnt_timeout``
      - the grant's leg with over 600 ps of setup slack, which the all-ones term joins
 
-The two decode nets were found by evaluating every net behind the address registers over all 256 addresses against the decode's functions, and the counter's structure by tracing each count flop's input cone in the synthesized netlist, with scripts that were not kept in the repository. Sign-off's equivalence check of the changed quad against the patched RTL's synthesis is what proves the mapping. The final pass of the metal-only stage moved the wires of nine other nets by a few tracks (record 015).
+The two decode nets were found by evaluating every net behind the address registers over all 256 addresses against the decode's functions, and the counter's structure by tracing each count flop's input cone in the synthesized netlist, with scripts that were not kept in the repository. ``make eco-taps`` (``eco/rae_quad/taps.py``) lists each tapped net of the change file with its driver, its loads in release 1.1's netlist and the spare pins added to it, and fails on a net or pin that the netlist does not hold; it does not derive the nets' functions. Sign-off's equivalence check of the changed quad against the patched RTL's synthesis is what proves the mapping. The final pass of the metal-only stage moved the wires of nine other nets by a few tracks (record 015).
 
 The next base-layer release folds the two RTL patches into ``rtl/``, the bench and model patches into ``tb/``, ``model/`` and ``designs/rae_quad.json``, and places fresh spares, so that the change becomes ordinary logic and the groups are whole again.

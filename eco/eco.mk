@@ -121,3 +121,8 @@ SCAN_SAME_TOP ?= tiny
 check-scan-same-bad:
 	python3 tests/cases/scan_same/bad_inputs.py --netlist $(SCAN_SAME_NETLIST) --top $(SCAN_SAME_TOP) \
 	  --work $(BUILD)/checks/scan_same_bad
+
+# the nets of release 1.1's quad that the change taps, each with its driver and loads (eco/rae_quad/taps.py)
+.PHONY: eco-taps
+eco-taps:
+	python3 eco/rae_quad/taps.py --netlist $(ECO_NET_BASE)/final.v --top rae_quad --change $(ECO_CHANGE)

@@ -162,5 +162,5 @@ Not done
 - Release 1.2 is not declared. It needs one uninterrupted ``make signoff`` from a fresh clone of the release-1.2 code, which now runs release 1.1's flow, ``make release-1-2``, both hand-offs, both sets of own checks and both scan shift simulations. Run 044 and run 045 together cover those steps, but run 045 ran on a copy of run 044's build from later commits, and its own checks ran as single targets.
 - ``signoff run --release`` of the changed quad was not run.
 - ``make eco-cross-net`` is not part of ``make signoff``; run 047 ran it on run 045's build, not on the build of a clean run of the release-1.2 code.
-- The scripts that found the tapped nets were not kept (plan, section ECOs and spare cells).
+- The scripts that found the tapped nets' functions were not kept (plan, section ECOs and spare cells). ``make eco-taps`` lists each tapped net's driver and loads in release 1.1's netlist, without deriving the functions.
 
