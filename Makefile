@@ -53,9 +53,12 @@ ci:
 
 # layout pictures for the README: make picture LEVEL=rae_slice STAGE=place
 STAGE ?= place
+# PICTURE_CHANGE: a metal-only change file whose cells are drawn in green (for LEVEL=rae_quad_eco, the change of
+# release 1.2)
+PICTURE_CHANGE ?= $(if $(filter rae_quad_eco,$(LEVEL)),$(ECO_CHANGE))
 picture:
 	@mkdir -p $(BUILD)/pictures
-	DATABASE=$(BUILD)/$(LEVEL)/$(STAGE).odb BOXES=$(BUILD)/pictures/$(LEVEL)_$(STAGE).boxes \
+	DATABASE=$(BUILD)/$(LEVEL)/$(STAGE).odb BOXES=$(BUILD)/pictures/$(LEVEL)_$(STAGE).boxes CHANGE=$(PICTURE_CHANGE) \
 	  openroad -exit -no_init flow/picture/boxes.tcl > $(BUILD)/pictures/$(LEVEL)_$(STAGE).log 2>&1
 	$${PYTHON_EXE:-python3} flow/picture/layout_png.py $(BUILD)/pictures/$(LEVEL)_$(STAGE).boxes \
 	  doc/images/$(LEVEL)_$(STAGE).png 600

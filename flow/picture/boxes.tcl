@@ -27,6 +27,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# with CHANGE set to a metal-only change file, every instance that it takes or connects is drawn as a change box
+if {[info exists ::env(CHANGE)] && $::env(CHANGE) ne ""} {
+  set changed {}
+  set file [open $::env(CHANGE)]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    switch -- [lindex $words 0] {
+      take { lappend changed [lindex $words 1] }
+      connect - disconnect { lappend changed [file dirname [lindex $words 1]] }
+    }
+  }
+  close $file
+  foreach name [lsort -unique $changed] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts stderr "boxes: $name of $::env(CHANGE) is not in the database"
+      exit 1
+    }
+    set box [$inst getBBox]
+    puts $out "change [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+  }
+}
+
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   puts $out "blockage [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"

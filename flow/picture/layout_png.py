@@ -1,4 +1,5 @@
-# Draws the boxes that boxes.tcl wrote as a PNG: hard macros and blocks, standard cells, blockages, ports.
+# Draws the boxes that boxes.tcl wrote as a PNG: hard macros and blocks, standard cells, blockages, ports, and
+# the cells of a metal-only change.
 # usage: python3 layout_png.py BOXES OUT.png WIDTH
 import sys
 
@@ -16,6 +17,7 @@ styles = {
     "block": (0x3060a0, 0x102850),
     "pin": (0xd02020, 0xd02020),
     "die": (0xffffff, 0x000000),
+    "change": (0x10a040, 0x006020),
 }
 layers = {kind: layout.layer(1000 + number, 0) for number, kind in enumerate(styles)}
 
@@ -29,6 +31,9 @@ with open(boxes_path) as boxes:
             die = box
         if kind == "pin":
             box = box.enlarged(0.5, 0.5)
+        if kind == "change":
+            # a cell of a metal-only change, drawn 3 um wide so that it shows at the picture's scale
+            box = box.enlarged(max(0.0, (3.0 - box.width()) / 2), max(0.0, (3.0 - box.height()) / 2))
         top.shapes(layers[kind]).insert(box)
 if die is None:
     sys.exit("layout_png: no die box in " + boxes_path)

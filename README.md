@@ -134,8 +134,9 @@ The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PA
 | `make checks` | the project's own checks on the final layouts: four-state simulation, targets, IR split, flat timing, clock pins, floorplan, bump array, the quad's LEF, the hand-off SDC read back in OpenSTA (`check-sdc`) and the timing views against flat timing (`check-views`) |
 | `make release-1-2` | release 1.2: the patches of `eco/rae_quad/` applied to a copy of the sources, its synthesis, and the metal-only change on the routed quad to GDS, the base-layer check and sign-off (`signoff/rae_quad_eco.toml`) |
 | `make eco-function`, `make eco-reference`, `make eco-cross`, `make eco-cross-net` | the patched quad's function checks, its reference model, each change dropped and each release's bench on the other's RTL, and each release's bench on the other's netlists in sign-off's gatesim (after `make signoff`), which must fail |
+| `make check-scan-same`, `make eco-taps` | after `make signoff`: the changed quad's scan paths, scan enables and scan clocks held to release 1.1's in both routed netlists, and the nets of release 1.1's quad that the change taps, with their drivers and loads |
 | `make metal-eco ECO_CHANGE=FILE ECO_BASE=DIR` | a metal-only change on a routed level with its spares, to GDS, the base-layer check and sign-off (`tests/cases/metal_eco/README.rst`) |
-| `make check-bench-exit`, `make check-clock-pins-bad`, `make check-lef-bad`, `make check-sdc-bad`, `make check-views-bad`, `make check-base-layers-bad` | the benches and own checks on planted errors and bad inputs, each of which must fail |
+| `make check-bench-exit`, `make check-clock-pins-bad`, `make check-lef-bad`, `make check-sdc-bad`, `make check-views-bad`, `make check-base-layers-bad`, `make check-scan-same-bad` | the benches and own checks on planted errors and bad inputs, each of which must fail |
 | `make scan-sim-rae_slice` | the scan shift simulation through every chain of a level |
 | `make picture LEVEL=rae_quad STAGE=final` | the layout picture above (`STAGE=place` for the placed layout) |
 
