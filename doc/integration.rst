@@ -23,7 +23,7 @@ Release 1.2 is release 1.1's routed quad with a metal-only change made from its 
      - the count wraps to 0
      - the count holds at 0xFFFF until a core reset
 
-No other port behaves differently. Software that wrote read-only registers and expected OKAY must accept SLVERR. The change adds no cell and moves none, and its sign-off in run 045 (record 015) read setup +12.4 ps at SS and hold +12.0 ps at FF, with flat timing, the views check and the SDC check at release 1.1's figures, so every budget and figure below holds for release 1.2 as well. The views of release 1.2 are written by ``make signoff`` into ``build/release_1_2/handoff/``: ``rae_quad/`` holds the changed quad's GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, and ``rae_slice/`` links to release 1.1's slice views.
+No other port behaves differently. Software that wrote read-only registers and expected OKAY must accept SLVERR. The change adds no cell and moves none, and its sign-off in run 045 (record 015) and in release 1.2's clean run 046 (record 016) read setup +12.4 ps at SS and hold +12.0 ps at FF, with flat timing, the views check and the SDC check at release 1.1's figures, so every budget and figure below holds for release 1.2 as well. The scan chains, their ports and their order are release 1.1's (``make check-scan-same``, run 049). The views of release 1.2 are written by ``make signoff`` into ``build/release_1_2/handoff/``: ``rae_quad/`` holds the changed quad's GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, and ``rae_slice/`` links to release 1.1's slice views.
 
 Outline and orientation
 -----------------------

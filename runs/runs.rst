@@ -474,6 +474,16 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - the first routes left a short on M2 (group 16) and then 11 corner spacing errors with held wires; the final pass cleared them and moved 9 other nets; 0 router violations
      - 19 spares of five groups, 45 nets routed again; 18 base layers equal to release 1.1's; SIGNOFF PASS, 30 checks (the ``--record`` run; inside ``make release-1-2`` every check but record, before the figures were recorded); every own check on the changed quad and its scan shift simulation PASS
+   * - 046
+     - dddf3b5
+     - both levels and ``rae_quad_eco``, ``make signoff`` from a fresh clone
+     - GDS, sign-off, hand-offs, own checks and scan shift at both trees
+     - slice +18.3, quad +12.4, changed quad +12.4
+     - 0
+     - slice +12.1, quad +12.0, changed quad +12.0 (FF)
+     - 0
+     - 0 at each level; the changed quad's final pass moved the same 9 nets as run 045
+     - release 1.2's clean run (3 h 36 min, exit 0): SIGNOFF PASS 28, 29 and 31 (record compared), every recorded figure equal to run 042's and every figure of the changed quad to run 045's but the RTL simulation time; 18 base layers equal; every own check and the three scan shift simulations PASS (record 016)
    * - 047
      - 5acb823
      - ``rae_quad`` and ``rae_quad_eco``, ``make eco-cross-net`` on run 045's build
@@ -484,6 +494,26 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      -
      -
      - all three cases failed at exactly the runs expected, on both netlists from all four starts (record 015)
+   * - 048
+     - dddf3b5
+     - ``rae_quad_eco``, ``rae_slice``, ``rae_quad``; ``signoff run --release`` on run 046's build
+     - release sign-off
+     - +12.4 (changed quad)
+     - 0
+     - +12.0 (FF)
+     -
+     - 0
+     - the changed quad SIGNOFF PASS 32 with the lock compared (and 31 from a clone without the locked limits beside it); slice and base quad in record 016
+   * - 049
+     - 91ff674
+     - ``rae_quad_eco``, checks on run 046's build
+     - scan paths, cross benches on netlists, taps, picture
+     -
+     -
+     -
+     -
+     -
+     - ``check-scan-same`` PASS (14,415 sinks), ``eco-cross-net`` 3 of 3 cases as expected, ``eco-taps`` 21 nets and 2 pins (record 016)
 
 Records
 -------
@@ -503,3 +533,4 @@ Records
 * :doc:`013-release-1-1-flat` gives the clean run of b96244a, which passed sign-off at both levels and failed the flat timing and view checks on the edges that the ECO stage's hold buffers gave the slices' pins, and the trials of the fix (runs 039 to 041).
 * :doc:`014-release-1-1` gives the clean run of ccb1447, which passed sign-off, ``--record`` and ``--release`` at both levels with every own check and both scan shift simulations, and release 1.1 (runs 042 and 043).
 * :doc:`015-release-1-2` gives release 1.1 rebuilt exactly on a newly installed machine and release 1.2's metal-only change of the quad, its patched sources, the mapping onto spare cells, its sign-off and each release's bench on the other's netlists (runs 044 to 047).
+* :doc:`016-release-1-2` gives release 1.2's clean run of dddf3b5, the release runs of sign-off on its build, the scan path check and the cross benches on its netlists, and release 1.2 (runs 046, 048 and 049).

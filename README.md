@@ -2,40 +2,41 @@
 
 Carrara-RAE is the release-acquire ordering engine of one L2 quad of a two-die GPU, built for ASAP7 at 800 MHz. Each of the quad's four L2 slices has a slice engine, `rae_slice`, which tracks the dirty sectors and stream tags of its 8,192 lines in four `fakeram_256x64` macros. On a release it writes back every dirty line of the stream and returns a completion token. The top, `rae_quad`, places the hardened slice engine four times, joins the slices' tokens, keeps the latest epoch of every stream from all 16 quads of the chip in a `fakeregfile_64x64`, grants acquires, and talks to the partner quad on the other die over a 64-bit die link with a `fakeregfile_128x64` replay buffer. An AXI4-Lite slave sets the stream enables and timeouts.
 
-![rae_quad after routing](doc/images/rae_quad_final.png)
+![rae_quad of release 1.2 after routing](doc/images/rae_quad_eco_final.png)
 
-The picture shows the routed quad top of run 042 (commit ccb1447, release 1.1, made by `make picture LEVEL=rae_quad STAGE=final` on that run's build): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, and the notch left for the die's L2 crossbar switch (tan). `doc/images/rae_slice_final.png` shows the routed slice of the same run: the four macros in one row along the north edge, the merge and compare logic in the two channels and south of the row.
+The picture shows release 1.2's routed quad top of run 046 (commit dddf3b5, made by `make picture LEVEL=rae_quad_eco STAGE=final` on that run's build, commit a942d8d): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, the notch left for the die's L2 crossbar switch (tan), and in green the 21 cells of the metal-only change, 19 spares and the two cells whose input it moves. `doc/images/rae_quad_final.png` is release 1.1's quad of run 042 (commit ccb1447), and `doc/images/rae_slice_final.png` the routed slice of run 042: the four macros in one row along the north edge, the merge and compare logic in the two channels and south of the row.
 
 ## Status
 
-**Release 1.1 is declared at commit feebc5a**, the current release. At that commit:
+**Release 1.2 is the current release.** It is release 1.1's routed quad with a metal-only change, beside release 1.1's slice: a write to a read-only register answers SLVERR, and `ACQUIRE_TIMEOUTS` holds at 0xFFFF (interface specification, section Registers). `rtl/`, `tb/`, `model/`, the constraints and the flow's stages stay as release 1.1 has them. The RTL, bench and reference-model changes are patches in `eco/rae_quad/`, and the change itself is `eco/rae_quad/release_1_2.eco`, 19 spare cells of five groups wired by hand into release 1.1's netlist (plan, section ECOs and spare cells). `make signoff` builds release 1.1's slice and quad, applies the change with `make release-1-2`, signs off the slice, the base quad and the changed quad, and runs every own check and the scan shift simulation on both quads. Records 015 and 016 give the runs.
 
-- `signoff run --release` gave SIGNOFF PASS at both levels, on run 042's build: 28 checks at the slice and 29 at the quad.
-- CI passed: 9 of 9 steps in 22 minutes, in a fresh clone with an empty HOME.
-
-Release 1.0 stays at commit 8607beb and builds from it.
-
-Run 042 is `make signoff` from a fresh clone of commit ccb1447 into an empty build folder, nothing merged in and no stamp set by hand (3 h 18 min, exit status 0). Record 014 gives it stage by stage.
-
-- SIGNOFF PASS at both levels, with `signoff/pending` empty: the slice with 28 checks (setup +18.3 ps at SS, hold +12.1 ps at FF), the quad with 29 (setup +12.4 ps at SS, hold +12.0 ps at FF).
-- Every own check passed: four-state simulation, targets, IR split, flat timing, clock pins, the quad's LEF, the hand-off SDC read back in OpenSTA (within 0.436 ps of sign-off) and the timing views against flat timing (worst 16.0 ps, none more than 5 ps optimistic). Both scan shift simulations passed.
-- `signoff run --record` passed at both levels (27 and 28 checks) and wrote `runs/signoff.csv`. `signoff run --release` then passed at both levels on run 042's build (28 and 29 checks), from a second clone of ccb1447 whose `runs/signoff.csv` held the figures just recorded.
-
-**Release 1.2 is not declared yet.** It is release 1.1's routed quad with a metal-only change: a write to a read-only register answers SLVERR, and `ACQUIRE_TIMEOUTS` holds at 0xFFFF (interface specification, section Registers). `rtl/`, `tb/`, `model/`, the constraints and the flow's stages stay as release 1.1 has them. The RTL, bench and reference-model changes are patches in `eco/rae_quad/`, and the change itself is `eco/rae_quad/release_1_2.eco`, 19 spare cells of five groups wired by hand into release 1.1's netlist (plan, section ECOs and spare cells). `make signoff` now builds release 1.1's slice and quad, applies the change with `make release-1-2`, signs off the slice, the base quad and the changed quad, and runs every own check and the scan shift simulation on both quads. Record 015 gives the runs.
-
-- Run 044, `make signoff` from a fresh clone of aebc242 (release 1.1's code) on a newly installed machine, rebuilt release 1.1 exactly: SIGNOFF PASS at both levels, every recorded figure equal to run 042's, every own check and both scan shift simulations passing (3 h 20 min).
-- Run 045 made the change with commit f3ce8be on a copy of run 044's build. The changed quad's sign-off gave SIGNOFF PASS with 30 checks (setup +12.4 ps at SS, hold +12.0 ps at FF) in the `--record` run, which wrote its figures to `runs/signoff.csv`: equivalence with the patched RTL's synthesis and with the patched RTL, the patched bench on both netlists, the two faults that drop one change each, the frozen base layers, placement, ports, pins and outline (no cell added, moved, removed or resized, 54 nets rerouted), DRC and LVS among them. The same sign-off inside `make release-1-2` passed every check but record, since the figures were not yet recorded. Every layer under M1 equals release 1.1's (`make check-base-layers`). On the changed quad every own check passed, flat timing, views and the hand-off SDC among them, and the scan shift simulation passed through all 10 chains, whose scan pins keep release 1.1's nets.
-- CI, which now also runs the patched quad's bench with coverage, its reference model and its synthesis, passed 13 of 13 steps in 31 minutes on commit 5f12195, in a fresh clone with an empty HOME; the commits after it change documents only.
-- Still to do for release 1.2: one uninterrupted `make signoff` from a fresh clone of the release-1.2 code, with `signoff run --release` of the changed quad, CI on that commit, and the README's release row.
-
-Commit feebc5a differs from ccb1447 only in documents, excerpts, the pictures and `runs/signoff.csv`; the commits after it up to aebc242 change documents only. No second clean run of feebc5a was made. Run 043, `make signoff` from a fresh clone of feebc5a on a copy of run 042's build, reran no flow stage and passed sign-off at both levels, every own check and both scan shift simulations, with every sign-off figure equal to run 042's but the RTL simulation time.
+- Run 046 is `make signoff` from a fresh clone of dddf3b5 into an empty build folder, nothing merged in and no stamp set by hand (3 h 36 min, exit status 0). SIGNOFF PASS at all three configurations with `signoff/pending` empty: the slice with 28 checks, the base quad with 29 and the changed quad with 31, record among them. Every figure recorded for the slice and base quad equals run 042's, and every figure of the changed quad equals run 045's but the RTL simulation time. Every own check passed on both trees, and all three scan shift simulations passed.
+- `signoff run --release` of the changed quad (run 048, on run 046's build, from a second clone of dddf3b5 beside the locked limits) gave SIGNOFF PASS with 32 checks, the lock, equivalence with the patched RTL and its synthesis, the frozen base layers, placement, ports, pins and outline, gatesim with the saturation run, both faults, the goals (no cell added, moved, removed or resized, 54 nets rerouted of at most 60) and record among them.
+- On run 046's build (run 049): the changed quad's scan paths, scan enables and scan clocks have release 1.1's cells and connections in both routed netlists (`make check-scan-same`, 14,415 sinks), and each release's bench fails on the other's netlists at the runs expected (`make eco-cross-net`, three cases in sign-off's gatesim).
+- CI passed 14 of 14 steps in 24 minutes on 8a514fc, in a fresh clone with an empty HOME.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
 | 1.0 | 8607beb | the first signed-off release of both levels, with hand-off views and integration notes | `git checkout 8607beb`, then `make signoff` |
 | 1.1 | feebc5a | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the ECO stage's hold repair with a fallback buffer, timed with the parasitics read before the constraints, and with a `BUFx4` after a fallback buffer that would give a slice's pin a slow edge; a second path of the route stage for a fault of the incremental global router; the RTL unchanged | `git checkout feebc5a`, then `make signoff` |
+| 1.2 | RELEASE_COMMIT | a metal-only change of release 1.1's quad, with its slice and every layer under M1 unchanged: SLVERR on a write to a read-only register, and `ACQUIRE_TIMEOUTS` held at 0xFFFF; 19 spare cells, 54 nets rerouted; the patches, the change file and its sign-off configuration in `eco/` and `signoff/rae_quad_eco.toml` | `git checkout RELEASE_COMMIT`, then `make signoff` (the changed quad is `build/rae_quad_eco/`, its views `build/release_1_2/handoff/`) |
+
+The code of the release commit is that of dddf3b5 with `make signoff` unchanged. The commits after dddf3b5 add targets that run after `make signoff` on its build (`make check-scan-same`, `make eco-cross-net`, `make eco-taps`), the picture of the changed quad with its generator, a CI step (`make check-scan-same-bad` on a small netlist), documents and excerpts.
+
+Release 1.1 stays at commit feebc5a and release 1.0 at 8607beb, and each builds from its commit. Release 1.1's sign-off and checks are in record 014: run 042 was `make signoff` from a fresh clone of commit ccb1447 (3 h 18 min, exit status 0), with SIGNOFF PASS at both levels (28 and 29 checks), and `signoff run --release` passed at both levels on its build. Run 044 rebuilt release 1.1 from a fresh clone of aebc242 on a newly installed machine with every recorded figure equal to run 042's (record 015).
+
+Commit feebc5a differs from ccb1447 only in documents, excerpts, the pictures and `runs/signoff.csv`; the commits after it up to aebc242 change documents only. No second clean run of feebc5a was made. Run 043, `make signoff` from a fresh clone of feebc5a on a copy of run 042's build, reran no flow stage and passed sign-off at both levels, every own check and both scan shift simulations, with every sign-off figure equal to run 042's but the RTL simulation time.
 
 Four clean runs toward release 1.1 came before run 042 (records 011 to 013). Run 032 (commit 40be7bd) missed hold at six of `u_slice2`'s input pins at FF; run 035 (e79e0f1) stopped at the slice's TT view on a rounding in the view merge; run 036 (2ed4462) stopped in the quad's route stage on an incremental global routing fault (GRT-0228); run 039 (b96244a) passed sign-off at both levels but failed flat timing and the view check on 198 ps edges that the ECO stage's hold buffers gave three slices' `rel_stream[1]`. Each led to a change of the flow that run 042 carries.
+
+What release 1.2 adds, all in the repository:
+
+- The register changes in the interface specification (section Registers and the quad's implementation choices): what a write to a read-only register answers with each `wstrb` and with a read waiting beside it, and which releases answer OKAY and wrap.
+- The patches of the RTL, the bench (the runs `ro_writes` and `timeout_saturation`, and release 1.2's rules) and the reference model in `eco/rae_quad/`, which `eco/apply.py` applies to a copy under `build/eco/`; `make eco-function`, `make eco-reference` and `make eco-cross` judge the copy.
+- The change file `eco/rae_quad/release_1_2.eco` and the metal-only stage's final pass (`flow/scripts/metal_eco_finish.tcl`), whose report gives the spares taken with the distance to each pin they drive, the nets rerouted and moved, and the changed paths' slack before and after (`runs/excerpts/rae_quad_eco_run045_metal_eco_report.txt`).
+- `signoff/rae_quad_eco.toml`: the quad's limits, a `[frozen]` table on release 1.1's quad, the patched RTL's synthesis as `files.synth`, goals on the cells and nets changed, and two faults that drop one change each.
+- The release tree `build/release_1_2/`, with the changed quad's hand-off views beside release 1.1's slice, every own check and the scan shift simulation on it.
+- Checks after `make signoff`: `make check-scan-same` (the scan paths against release 1.1's), `make eco-cross-net` (each release's bench on the other's netlists) and `make eco-taps` (the nets tapped, with drivers and loads).
 
 What release 1.1 adds, all in the repository:
 
@@ -50,6 +51,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 - The specification and interface, the review table, four Murphi models (`make model`), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, the hand-off views, the integration notes, and CI.
 - Release 1.1's spare cells, timing views with their check, stand-alone hand-off SDC with its check and the metal-only ECO stage with its base-layer check, each passing in run 042 where `make signoff` runs it (the metal-only ECO stage runs only on a change: its trial is in record 011).
+- Release 1.2's change: made with spare cells and placed cells alone, every layer under M1 equal to release 1.1's, equivalent to the patched RTL and its synthesis, the changed paths timed before and after, the scan chains unchanged (`make check-scan-same`), and each release's bench failing on the other's RTL and netlists; all in run 046, 048 or 049 (record 016).
 - RTL freeze was declared at commit 31d49eb. The one change since (commit b4bef60, the join) names the flat timing report as its reason. Equivalence and the RTL match passed on it in run 042's sign-off.
 - The quad's clock tree gives each slice's `clk_core` pin a `BUFx12` beside it, and `make check-clock-pins` holds the slices' and register files' clock pins to their limits (the slices' views are written for a 35 ps edge). `BUFx4` delay buffers bring the slices' registers to within 30 ps below the top's mean clock arrival, and the root nets carry no double spacing.
 - The route stage buffers every net that is over its slew limit on the global route's parasitics (`flow/scripts/long_nets.tcl`).
@@ -61,7 +63,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- No clean run of the release commit feebc5a itself was made; its code is that of ccb1447, whose clean run is run 042, and run 043 on a copy of run 042's build reran no flow stage for it.
+- No clean run of the release commits feebc5a and RELEASE_COMMIT themselves was made; their code is that of ccb1447 and dddf3b5, whose clean runs are runs 042 and 046 (for release 1.2, with the targets after `make signoff` added, which ran on run 046's build).
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads optimistic where the slice's first stage is slow. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 16 ps pessimistic at some port groups (record 011 gives the causes).
 - The views' check arcs are scalar, taken with a sharp edge at each pin, and a slower edge makes a setup arc optimistic (45 ps at a 198 ps edge in run 039). The quad's own port buffers drive some slice pins with edges up to 115 ps (`rel_epoch[11]`, `tok_ready`). The view check shows setup at every slice input without judging it: in run 042, 64 of 199 inputs read more than 5 ps optimistic at SS, up to 19.5 ps at `u_slice3/rel_epoch[9]` (24.5 ps without the 5 ps that the quad adds), where setup has over 200 ps of slack. Flat timing judges every path at its real edge. Each view's header and the integration notes state this.
 - The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 042 `make check-sdc` read the files back within 0.436 ps of sign-off at both levels, modes and corners.
@@ -69,9 +71,10 @@ Open and weaknesses:
 - Not traced: why the resizer passes the long scan-enable net (record 009), why the router reads its own finished routing as violations, and why `repair_timing -hold` leaves the port paths into `u_slice2` (RSZ-0064) even when it judges them on the right register; the ECO stage's fallback hold buffers stand in for it.
 - The slice's ECO stage stops once in every clean run on DRT-1231 at `slot_epoch[197]_reg/SE` and routes again, which costs about 20 minutes.
 - OpenROAD's incremental global routing takes an edge's usage below zero while the resizer repairs the quad (GRT-0228 at the same edge in runs 036, 039 and 042). The route stage works round it with its second path; the first path stays for every level where it passes.
-- Release 1.2 has no uninterrupted `make signoff` from a fresh clone yet, so it is not declared, and the whole `make signoff` with `make release-1-2` in it has not run as one. Run 045 stands on a copy of run 044's build, and its own checks ran as single targets on the release tree.
-- The metal-only stage's router holds the new wires to the held nets' shapes but not to their corner spacing. The stage's final pass clears it by moving a few nearby wires (9 nets in run 045), which the report lists.
-- The quad's bench runs take 45 to 56 s together with the saturation run, over the 40 s that sign-off asks for.
+- `make check-scan-same`, `make eco-cross-net` and `make eco-taps` run after `make signoff` on its build and are not part of it. The scripts that found the tapped nets' functions were not kept; `make eco-taps` lists the nets' drivers and loads without deriving their functions, and sign-off's equivalence check is what proves the mapping.
+- The metal-only stage's router holds the new wires to the held nets' shapes but not to their corner spacing. The stage's final pass clears it by moving a few nearby wires (the same 9 nets in runs 045 and 046), which the report lists.
+- With the saturation run, the quad's bench runs took 35 s together in run 046's sign-off and 45 to 56 s with the machine loaded (run 045), against the 40 s that sign-off asks for. The saturation run stays in the bench, so that gatesim and the mutants run it.
+- Not in release 1.2, because it changes base layers: the timing views' scalar check arcs read up to 24.5 ps optimistic at slice inputs behind the quad's slow port-buffer edges (item above). The next base-layer release also folds release 1.2's patches into `rtl/`, `tb/` and `model/` and places fresh spares (plan, section ECOs and spare cells).
 - Every figure that rests on the macros' typical-only views is an estimate: all slice timing through the arrays, the register files at the top, macro power, and the IR drop.
 
 ## Deliverables
@@ -84,16 +87,16 @@ What the quad hands to chip integration, all from this repository or built by `m
 - The flow and ECO scripts: `flow/` (one script a stage in `flow/scripts/`, the spares stage in `spares.tcl`, the ECO stage in `eco.tcl`, `eco_apply.tcl`, `eco_repair.tcl` and `eco_repair.sh`, the metal-only ECO stage in `flow/eco.mk`, `metal_eco.tcl` and `metal_eco_route.tcl`), the kit set-up script `flow/kit/setup.sh`, which builds the run-time copy of the ASAP7 views under `build/kit/`, and `flow/kit/ocv.py`, which builds the derated copies that the timing views are written from under `build/kit_ocv/`.
 - Built by make and not committed: each level's routed database (`build/<level>/final.odb`) and list of spare cells (`build/<level>/spares.txt`), and under `build/handoff/<level>/` its GDS, LEF abstract, Liberty at SS, TT and FF, Verilog netlist with and without physical cells, SPEF and the stand-alone SDC of both modes.
 - Integration notes: `doc/integration.rst`.
-- Release 1.2 (not yet declared): the patches and the change in `eco/rae_quad/`, and, built by `make signoff`, the changed quad under `build/rae_quad_eco/` and its hand-off views under `build/release_1_2/handoff/rae_quad/`, beside release 1.1's slice views (`build/release_1_2/handoff/rae_slice/` links to them).
+- Release 1.2: the patches and the change in `eco/rae_quad/`, and, built by `make signoff`, the changed quad under `build/rae_quad_eco/` and its hand-off views under `build/release_1_2/handoff/rae_quad/`, beside release 1.1's slice views (`build/release_1_2/handoff/rae_slice/` links to them).
 
 ## Targets and results
 
-The table is release 1.1's. Every figure comes from run 042: `make signoff` from a fresh clone of commit ccb1447, with its sign-off reports (`build/signoff/<level>/report.json`) and the project's own checks; `runs/signoff.csv` holds its recorded figures. Excerpts are in `runs/excerpts/`. Release 1.0's table (run 028) is in the README of commit 8607beb. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
+The table is release 1.2's: the slice column is release 1.1's slice, and the quad column the changed quad. Every figure comes from run 046, `make signoff` from a fresh clone of commit dddf3b5, with its sign-off reports (`build/signoff/<level>/report.json`, the changed quad's in `build/signoff/rae_quad_eco/`) and the project's own checks on the release tree, except the scan path row (run 049 on that build). `runs/signoff.csv` holds the recorded figures. Excerpts are in `runs/excerpts/`. Release 1.1's table (run 042) is in the README of commit feebc5a; its quad figures are the changed quad's except where the quad column names release 1.1. Release 1.0's table (run 028) is in the README of commit 8607beb. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
 
 | target | limit | rae_slice | rae_quad |
 |---|---|---|---|
 | setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +18.3 ps (func), +6.84 ns (shift) | +12.4 ps (func), +6.76 ns (shift); flat timing (own check): +27 ps between registers, +8 ps on the port paths into the slices |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +15.4 ps SS, +16.1 ps TT, +12.1 ps FF | +15.4 ps SS, +13.5 ps TT, +12.0 ps FF; flat timing +12 ps between registers, +18 ps on ports |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +15.4 ps SS, +16.1 ps TT, +12.1 ps FF | +15.5 ps SS, +13.6 ps TT, +12.0 ps FF; flat timing +12 ps between registers, +18 ps on ports |
 | clock skew, latency, clock-pin slew | signoff's limits | 57 ps, 300 ps, 26 ps | 79 ps, 567 ps, 36 ps; the slices' clock pins at most 19.9 ps of 35 (own check, 48 pins and corners) |
 | `release_idle_cycles` | <= 272 | 261 | |
 | `writeback_cycles_per_line` | <= 1.0 | 1.0 | |
@@ -106,8 +109,8 @@ The table is release 1.1's. Every figure comes from run 042: `make signoff` from
 | utilization, aspect | slice 52%, 1.5:1 | 54.1% as sign-off counts it, 53.7% of cells and macros (own check, 50 to 54%), 1.501 | 63.1% of the core rows, slices included; channels 11.976 um |
 | die | | 131.328 x 87.48 um, 11,488.6 um2 | 416.352 x 195.21 um, 81,276 um2 (L with notch) |
 | SLVT share | <= 32% of cells | 5.6% | 4.3%; 5.3% over the whole quad with four slices |
-| cells | estimate 28,000 and 18,000 | 18,745 synthesized, 21,458 placed | 19,019 synthesized, 23,997 placed; 86,845 logic cells and 109,829 placed cells with the four slices |
-| spare cells | about 1 to 2% of standard cells | 28 groups, 280 cells, 1.48%, every register within 14.4 um | 29 groups, 290 cells, 1.48%, every register within 27.6 um |
+| cells | estimate 28,000 and 18,000 | 18,745 synthesized, 21,458 placed | 18,976 in the patched RTL's synthesis (19,019 in release 1.1's); release 1.1's 23,997 placed cells, none added; 109,829 placed cells with the four slices |
+| spare cells | about 1 to 2% of standard cells | 28 groups, 280 cells, 1.48%, every register within 14.4 um | 29 groups, 290 cells, 1.48%, every register within 27.6 um; 19 cells of groups 3, 4, 8, 9 and 19 taken by the change, every pin they drive within 61.2 um |
 | timing views against flat timing and the quad's own analysis (own check) | within 5 ps, none optimistic beyond | | worst difference 16.0 ps, none more than 5 ps optimistic |
 | hand-off SDC read back in OpenSTA (own check) | within 1 ps of sign-off | within 0.436 ps at both levels, modes and corners | |
 | `fakeram_256x128` instances | none | none | none |
@@ -115,6 +118,9 @@ The table is release 1.1's. Every figure comes from run 042: `make signoff` from
 | mutants, all and control | 26 of 30, 14 of 20 | 27, 17 | 26, 17 |
 | power, typical corner, workload | | 25.5 mW, 21.2 mW of it in the macros (estimate) | 120.2 mW, 115.1 mW of it in the slices and register files (estimate) |
 | DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 |
+| metal-only change (release 1.2) | no cell added, moved, removed or resized; at most 60 nets rerouted | | 0, 0, 0, 0; 54 nets rerouted (45 of the change, 9 moved by the final pass); every layer under M1 equal to release 1.1's (own check, 18 layers, 34,719,729 shapes) |
+| changed paths, the stage's extraction, before and after | slack >= 0 | | AXI response (`response_error_reg/D`) setup +641.1 to +601.3 ps; the count's grant leg (`_28089_/A`) setup +672.3 to +351.4 ps, hold +86.5 to +109.4 ps |
+| scan chains of the changed quad | release 1.1's | | 14,415 scan sinks with release 1.1's cones (own check, run 049); scan shift through all 10 chains |
 
 ## Tools
 
