@@ -164,3 +164,5 @@ Not done
 - ``make eco-cross-net`` is not part of ``make signoff``; run 047 ran it on run 045's build, not on the build of a clean run of the release-1.2 code.
 - The scripts that found the tapped nets' functions were not kept (plan, section ECOs and spare cells). ``make eco-taps`` lists each tapped net's driver and loads in release 1.1's netlist, without deriving the functions.
 
+
+Record 016 gives the clean run of the release-1.2 code (run 046), the release runs of sign-off on its build (run 048) and the checks after it (run 049), which close the first two items and run ``make eco-cross-net`` on the clean run's build.

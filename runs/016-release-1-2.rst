@@ -50,7 +50,7 @@ The release runs of sign-off (run 048)
 
 - the changed quad from a clone in the build's cache folder, 16:12 to 16:49, beside the tail of run 046: SIGNOFF PASS, 31 checks, with the lock not applicable there;
 - the changed quad again from a clone beside the locked limits, 17:03 to 17:39: SIGNOFF PASS, 32 checks, lock among them;
-- the slice and the base quad from the same clone, from 17:40 (results below).
+- the slice and the base quad from the same clone, side by side from 17:40: SIGNOFF PASS with 29 checks at the slice (to 17:56) and 30 at the quad (to 18:07), the lock among them.
 
 .. code-block:: text
 
@@ -65,6 +65,10 @@ The release runs of sign-off (run 048)
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS rae_quad_eco: 32 passed; not applicable: antenna, rebuilt
 
+   run 048, signoff run signoff/rae_slice.toml --release and signoff/rae_quad.toml --release
+   SIGNOFF PASS rae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rae_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Checks on run 046's build after the run (run 049)
 -------------------------------------------------
 
@@ -74,6 +78,11 @@ From a clone of 91ff674 on run 046's build, after ``make signoff`` had ended its
 - ``make eco-cross-net`` passed its three cases with the lines of run 047 (record 015): gatesim of release 1.2's bench on release 1.1's netlists failed ``axi``, ``ro_writes`` and ``timeout_saturation`` (280 s), release 1.1's bench on the changed netlists failed ``axi`` (128 s), and release 1.1's rules with the new runs failed all three there (304 s), each on both netlists from all four starts.
 - ``make eco-taps`` listed the 21 nets of release 1.1's quad that the change taps and the 2 pins that it disconnects, each with its driver and loads (``runs/excerpts/rae_quad_eco_run046_taps.txt``), with the lines of run 045's build.
 - ``make picture LEVEL=rae_quad_eco STAGE=final`` drew ``doc/images/rae_quad_eco_final.png`` with the change's 21 cells in green (commit a942d8d).
+
+CI and the release
+------------------
+
+CI passed 14 of 14 steps in 1,194 s on 1b21933, in a fresh clone with an empty HOME, and 14 of 14 in 1,446 s on 8a514fc beside run 046. The release commit of 1.2 differs from 1b21933 in documents only. Release 1.2 is declared at it, with run 046's figures.
 
 Not done
 --------

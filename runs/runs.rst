@@ -503,7 +503,7 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - +12.0 (FF)
      -
      - 0
-     - the changed quad SIGNOFF PASS 32 with the lock compared (and 31 from a clone without the locked limits beside it); slice and base quad in record 016
+     - SIGNOFF PASS with the lock compared: the changed quad 32 checks (and 31 from a clone without the locked limits beside it), the slice 29, the base quad 30 (record 016)
    * - 049
      - 91ff674
      - ``rae_quad_eco``, checks on run 046's build
