@@ -82,7 +82,7 @@ From a clone of 91ff674 on run 046's build, after ``make signoff`` had ended its
 CI and the release
 ------------------
 
-CI passed 14 of 14 steps in 1,194 s on 1b21933, in a fresh clone with an empty HOME, and 14 of 14 in 1,446 s on 8a514fc beside run 046. The release commit of 1.2 differs from 1b21933 in documents only. Release 1.2 is declared at it, with run 046's figures.
+CI passed 14 of 14 steps in 1,194 s on 1b21933, in a fresh clone with an empty HOME, and 14 of 14 in 1,446 s on 8a514fc beside run 046. The release commit of 1.2, 07be87e, differs from 1b21933 in documents only. Release 1.2 is declared at it, with run 046's figures; the commits after it change documents only.
 
 Not done
 --------

@@ -8,20 +8,20 @@ The picture shows release 1.2's routed quad top of run 046 (commit dddf3b5, made
 
 ## Status
 
-**Release 1.2 is declared at this commit, the current release.** It carries run 046's figures. It is release 1.1's routed quad with a metal-only change, beside release 1.1's slice: a write to a read-only register answers SLVERR, and `ACQUIRE_TIMEOUTS` holds at 0xFFFF (interface specification, section Registers). `rtl/`, `tb/`, `model/`, the constraints and the flow's stages stay as release 1.1 has them. The RTL, bench and reference-model changes are patches in `eco/rae_quad/`, and the change itself is `eco/rae_quad/release_1_2.eco`, 19 spare cells of five groups wired by hand into release 1.1's netlist (plan, section ECOs and spare cells). `make signoff` builds release 1.1's slice and quad, applies the change with `make release-1-2`, signs off the slice, the base quad and the changed quad, and runs every own check and the scan shift simulation on both quads. Records 015 and 016 give the runs.
+**Release 1.2 is declared at commit 07be87e**, the current release, with run 046's figures. It is release 1.1's routed quad with a metal-only change, beside release 1.1's slice: a write to a read-only register answers SLVERR, and `ACQUIRE_TIMEOUTS` holds at 0xFFFF (interface specification, section Registers). `rtl/`, `tb/`, `model/`, the constraints and the flow's stages stay as release 1.1 has them. The RTL, bench and reference-model changes are patches in `eco/rae_quad/`, and the change itself is `eco/rae_quad/release_1_2.eco`, 19 spare cells of five groups wired by hand into release 1.1's netlist (plan, section ECOs and spare cells). `make signoff` builds release 1.1's slice and quad, applies the change with `make release-1-2`, signs off the slice, the base quad and the changed quad, and runs every own check and the scan shift simulation on both quads. Records 015 and 016 give the runs.
 
 - Run 046 is `make signoff` from a fresh clone of dddf3b5 into an empty build folder, nothing merged in and no stamp set by hand (3 h 36 min, exit status 0). SIGNOFF PASS at all three configurations with `signoff/pending` empty: the slice with 28 checks, the base quad with 29 and the changed quad with 31, record among them. Every figure recorded for the slice and base quad equals run 042's, and every figure of the changed quad equals run 045's but the RTL simulation time. Every own check passed on both trees, and all three scan shift simulations passed.
 - `signoff run --release` (run 048, on run 046's build, from a second clone of dddf3b5 beside the locked limits) gave SIGNOFF PASS at all three configurations: the slice with 29 checks, the base quad with 30 and the changed quad with 32, the lock among them. The changed quad's checks include equivalence with the patched RTL and its synthesis, the frozen base layers, placement, ports, pins and outline, gatesim with the saturation run, both faults, the goals (no cell added, moved, removed or resized, 54 nets rerouted of at most 60) and record.
 - On run 046's build (run 049): the changed quad's scan paths, scan enables and scan clocks have release 1.1's cells and connections in both routed netlists (`make check-scan-same`, 14,415 sinks), and each release's bench fails on the other's netlists at the runs expected (`make eco-cross-net`, three cases in sign-off's gatesim).
-- CI passed 14 of 14 steps in 20 minutes on 1b21933, whose code this commit carries unchanged, in a fresh clone with an empty HOME.
+- CI passed 14 of 14 steps in 20 minutes on 1b21933, whose code 07be87e carries unchanged, in a fresh clone with an empty HOME.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
 | 1.0 | 8607beb | the first signed-off release of both levels, with hand-off views and integration notes | `git checkout 8607beb`, then `make signoff` |
 | 1.1 | feebc5a | spare cells at both levels; timing views whose check arcs carry the on-chip variation, with what they leave out stated in their headers; hand-off SDC that stands alone; the metal-only ECO stage; the ECO stage's hold repair with a fallback buffer, timed with the parasitics read before the constraints, and with a `BUFx4` after a fallback buffer that would give a slice's pin a slow edge; a second path of the route stage for a fault of the incremental global router; the RTL unchanged | `git checkout feebc5a`, then `make signoff` |
-| 1.2 | this commit | a metal-only change of release 1.1's quad, with its slice and every layer under M1 unchanged: SLVERR on a write to a read-only register, and `ACQUIRE_TIMEOUTS` held at 0xFFFF; 19 spare cells, 54 nets rerouted; the patches, the change file and its sign-off configuration in `eco/` and `signoff/rae_quad_eco.toml` | `git checkout` of this commit, then `make signoff` (the changed quad is `build/rae_quad_eco/`, its views `build/release_1_2/handoff/`) |
+| 1.2 | 07be87e | a metal-only change of release 1.1's quad, with its slice and every layer under M1 unchanged: SLVERR on a write to a read-only register, and `ACQUIRE_TIMEOUTS` held at 0xFFFF; 19 spare cells, 54 nets rerouted; the patches, the change file and its sign-off configuration in `eco/` and `signoff/rae_quad_eco.toml` | `git checkout 07be87e`, then `make signoff` (the changed quad is `build/rae_quad_eco/`, its views `build/release_1_2/handoff/`) |
 
-The code of the release commit is that of dddf3b5 with `make signoff` unchanged. The commits after dddf3b5 add targets that run after `make signoff` on its build (`make check-scan-same`, `make eco-cross-net`, `make eco-taps`), the picture of the changed quad with its generator, a CI step (`make check-scan-same-bad` on a small netlist), documents and excerpts.
+The code of 07be87e is that of dddf3b5 with `make signoff` unchanged. The commits after dddf3b5 add targets that run after `make signoff` on its build (`make check-scan-same`, `make eco-cross-net`, `make eco-taps`), the picture of the changed quad with its generator, a CI step (`make check-scan-same-bad` on a small netlist), documents and excerpts.
 
 Release 1.1 stays at commit feebc5a and release 1.0 at 8607beb, and each builds from its commit. Release 1.1's sign-off and checks are in record 014: run 042 was `make signoff` from a fresh clone of commit ccb1447 (3 h 18 min, exit status 0), with SIGNOFF PASS at both levels (28 and 29 checks), and `signoff run --release` passed at both levels on its build. Run 044 rebuilt release 1.1 from a fresh clone of aebc242 on a newly installed machine with every recorded figure equal to run 042's (record 015).
 
@@ -63,7 +63,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- No clean run of the release commits of 1.1 (feebc5a) and 1.2 themselves was made; their code is that of ccb1447 and dddf3b5, whose clean runs are runs 042 and 046 (for release 1.2, with the targets after `make signoff` added, which ran on run 046's build).
+- No clean run of the release commits feebc5a (1.1) and 07be87e (1.2) themselves was made; their code is that of ccb1447 and dddf3b5, whose clean runs are runs 042 and 046 (for release 1.2, with the targets after `make signoff` added, which ran on run 046's build).
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads optimistic where the slice's first stage is slow. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 16 ps pessimistic at some port groups (record 011 gives the causes).
 - The views' check arcs are scalar, taken with a sharp edge at each pin, and a slower edge makes a setup arc optimistic (45 ps at a 198 ps edge in run 039). The quad's own port buffers drive some slice pins with edges up to 115 ps (`rel_epoch[11]`, `tok_ready`). The view check shows setup at every slice input without judging it: in run 042, 64 of 199 inputs read more than 5 ps optimistic at SS, up to 19.5 ps at `u_slice3/rel_epoch[9]` (24.5 ps without the 5 ps that the quad adds), where setup has over 200 ps of slack. Flat timing judges every path at its real edge. Each view's header and the integration notes state this.
 - The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 042 `make check-sdc` read the files back within 0.436 ps of sign-off at both levels, modes and corners.
