@@ -88,4 +88,4 @@ Not done
 --------
 
 - ``make check-scan-same``, ``make eco-cross-net`` and ``make eco-taps`` are not part of ``make signoff``; they ran after it on its build.
-- The quad's bench runs took 35 s together in run 046's sign-off with the machine lightly loaded and 45 to 56 s with it loaded (record 015), against the 40 s that sign-off asks for.
+- The quad's bench runs took 35.2 s together in run 046's sign-off of the changed quad and 33.8 s in run 048's, beside one other sign-off run each, and 45 to 56 s in run 045 with more of the machine loaded (record 015), against the 40 s that sign-off asks for; under load they pass that mark.

@@ -73,7 +73,7 @@ Open and weaknesses:
 - OpenROAD's incremental global routing takes an edge's usage below zero while the resizer repairs the quad (GRT-0228 at the same edge in runs 036, 039 and 042). The route stage works round it with its second path; the first path stays for every level where it passes.
 - `make check-scan-same`, `make eco-cross-net` and `make eco-taps` run after `make signoff` on its build and are not part of it. The scripts that found the tapped nets' functions were not kept; `make eco-taps` lists the nets' drivers and loads without deriving their functions, and sign-off's equivalence check is what proves the mapping.
 - The metal-only stage's router holds the new wires to the held nets' shapes but not to their corner spacing. The stage's final pass clears it by moving a few nearby wires (the same 9 nets in runs 045 and 046), which the report lists.
-- With the saturation run, the quad's bench runs took 35 s together in run 046's sign-off and 45 to 56 s with the machine loaded (run 045), against the 40 s that sign-off asks for. The saturation run stays in the bench, so that gatesim and the mutants run it.
+- With the saturation run, the quad's bench runs took 34 to 35 s together in runs 046 and 048 and 45 to 56 s with more of the machine loaded (run 045), against the 40 s that sign-off asks for. The saturation run stays in the bench, so that gatesim and the mutants run it.
 - Not in release 1.2, because it changes base layers: the timing views' scalar check arcs read up to 24.5 ps optimistic at slice inputs behind the quad's slow port-buffer edges (item above). The next base-layer release also folds release 1.2's patches into `rtl/`, `tb/` and `model/` and places fresh spares (plan, section ECOs and spare cells).
 - Every figure that rests on the macros' typical-only views is an estimate: all slice timing through the arrays, the register files at the top, macro power, and the IR drop.
 
