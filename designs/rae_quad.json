@@ -85,7 +85,9 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=r7",
-      "+test=resets"
+      "+test=resets",
+      "+test=ro_writes",
+      "+test=timeout_saturation"
     ],
     "timescale": "1ns/1ps"
   },

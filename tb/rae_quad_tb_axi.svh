@@ -12,6 +12,8 @@
   bit          r_was_stalled;
   logic [33:0] r_stalled_payload;
   longint      axi_last_bvalid_cc;
+  longint      axi_last_bvalid_ac;
+  longint      axi_last_rvalid_ac;
   int          axi_writes;
   int          axi_reads;
 
@@ -29,6 +31,8 @@
     b_was_stalled = 1'b0;
     r_was_stalled = 1'b0;
     axi_last_bvalid_cc = -1;
+    axi_last_bvalid_ac = -1;
+    axi_last_rvalid_ac = -1;
     axi_writes = 0;
     axi_reads = 0;
     axi_write_queue.delete();
@@ -46,6 +50,11 @@
   function automatic bit reg_mapped(input logic [7:0] addr);
     if (addr inside {8'h00, 8'h04, 8'h08, 8'h0c, 8'h10, 8'h14}) return 1'b1;
     return addr >= 8'h40 && addr <= 8'h7c && addr[1:0] == 2'b00;
+  endfunction
+
+  // a write to one of these answers SLVERR and changes nothing, with any strobe
+  function automatic bit reg_read_only(input logic [7:0] addr);
+    return addr inside {8'h04, 8'h08, 8'h0c, 8'h10, 8'h14};
   endfunction
 
   function automatic logic [15:0] merge_bytes(input logic [15:0] old, input logic [31:0] data, input logic [3:0] strb);
@@ -160,6 +169,7 @@
         if (core_in_reset(cc) && request_cc > core_effect_edge + 4) fail("axi: write answered while the core domain is in reset");
         reg_write_commit(addr);
         axi_last_bvalid_cc = cc;
+        axi_last_bvalid_ac = ac;
       end
       if (axi_bvalid && axi_bready) begin
         resp = axi_bresp;
@@ -180,6 +190,7 @@
 
   task automatic axi_read(input logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit aborted);
     automatic bit ar_done = 1'b0;
+    automatic bit seen_rvalid = 1'b0;
     automatic longint request_cc = 0;
     aborted = 1'b0;
     resp = 2'b11;
@@ -202,6 +213,10 @@
       end
       if (axi_rvalid && ar_done && core_in_reset(cc) && request_cc > core_effect_edge + 4) begin
         fail("axi: read answered while the core domain is in reset");
+      end
+      if (axi_rvalid && ar_done && !seen_rvalid) begin
+        seen_rvalid = 1'b1;
+        axi_last_rvalid_ac = ac;
       end
       if (axi_rvalid && axi_rready) begin
         data = axi_rdata;
@@ -332,8 +347,11 @@
         if (trace_tokens) begin
           note($sformatf("axi write %h %h/%b: %0d%s", request.addr, request.data, request.strb, resp, aborted ? " aborted" : ""));
         end
-        if (!aborted && reg_mapped(request.addr) && resp != RESP_OKAY) begin
+        if (!aborted && reg_mapped(request.addr) && !reg_read_only(request.addr) && resp != RESP_OKAY) begin
           fail($sformatf("write of %h answers %0d", request.addr, resp));
+        end
+        if (!aborted && reg_read_only(request.addr) && resp != RESP_SLVERR) begin
+          fail($sformatf("write of read-only %h answers %0d, not SLVERR", request.addr, resp));
         end
         if (!aborted && !reg_mapped(request.addr) && resp != RESP_SLVERR) begin
           fail($sformatf("write of unmapped %h answers %0d, not SLVERR", request.addr, resp));

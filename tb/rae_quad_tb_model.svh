@@ -218,7 +218,8 @@
       if (entry.met_since >= 0 && offer - entry.met_since > GRANT_LATENCY) begin
         fail($sformatf("timeout grant of id %0d offered %0d cycles after every quad reached it", id, offer - entry.met_since));
       end
-      reg_acquire_timeouts++;
+      // ACQUIRE_TIMEOUTS holds at 0xFFFF
+      if (reg_acquire_timeouts < 16'hffff) reg_acquire_timeouts++;
       grant_timeouts++;
     end
     grant_edge[id] = tick;

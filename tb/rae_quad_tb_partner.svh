@@ -366,9 +366,10 @@
       end
       KIND_NAK: begin
         partner_take_ack(ack);
-        if (!(p_replaying && p_replay_from == seq) && seq_within(seq, p_oldest, p_next)) begin
+        // one that names the next new number moves nothing
+        if (!(p_replaying && p_replay_from == seq) && seq_within(seq, p_oldest, p_next) && seq != p_next) begin
           p_send = seq;
-          p_replaying = (seq != p_next);
+          p_replaying = 1'b1;
           p_replay_from = seq;
           p_replays++;
         end

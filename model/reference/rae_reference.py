@@ -27,6 +27,8 @@ LINK_CRC_ERRORS = 0x0C
 LINK_REPLAYS = 0x10
 ACQUIRE_TIMEOUTS = 0x14
 STREAM_TIMEOUT = 0x40
+READ_ONLY = (QUAD_ID, LINK_STATUS, LINK_CRC_ERRORS, LINK_REPLAYS, ACQUIRE_TIMEOUTS)
+ACQUIRE_TIMEOUTS_TOP = 0xFFFF
 RESP_OKAY = 0
 RESP_SLVERR = 2
 
@@ -670,7 +672,8 @@ class QuadTraceModel:
         if not self.axi_writes:
             raise Mismatch("AXI write response with no write in progress")
         write = self.axi_writes.popleft()
-        expected = RESP_OKAY if self.listed(write["addr"]) else RESP_SLVERR
+        # a write to a read-only register answers SLVERR, with any strobe, and changes nothing
+        expected = RESP_OKAY if self.listed(write["addr"]) and write["addr"] not in READ_ONLY else RESP_SLVERR
         if resp != expected:
             raise Mismatch(f"AXI write of {write['addr']:#04x} answers {resp}, expected {expected}")
         register = self.register(write["addr"])
@@ -713,8 +716,9 @@ class QuadTraceModel:
                 raise Mismatch(f"LINK_CRC_ERRORS reads {data}, only {self.crc_errors} flits with a bad CRC arrived "
                                f"since the link reset")
         elif address == ACQUIRE_TIMEOUTS:
-            possible = {count % 65536 for edge, count in self.timeout_history if edge >= read["edge"]}
-            possible.add(read["timeouts"] % 65536)
+            # the count holds at 0xFFFF until a core reset
+            possible = {min(count, ACQUIRE_TIMEOUTS_TOP) for edge, count in self.timeout_history if edge >= read["edge"]}
+            possible.add(min(read["timeouts"], ACQUIRE_TIMEOUTS_TOP))
             if any(edge >= read["edge"] - RESET_EFFECT_EDGES for edge in self.events["reset"]):
                 possible.add(0)
             if data not in possible:
@@ -814,17 +818,26 @@ class QuadTraceModel:
         return low < len(self.dl_token_times) and self.dl_token_times[low] <= record.complete_time + 12.0
 
     def queue_check(self):
-        """An acquire leaves the queue when its grant is loaded, which is at most one edge before the grant is seen."""
+        """An acquire leaves the queue when its grant is loaded, which is at most one edge before the grant is seen.
+
+        Another acquire waits at edge t when it was accepted before t and leaves after t, where it leaves one edge
+        before its grant is offered or at its cancelling reset. Counted over sorted edges, so that a run of many
+        thousand acquires is judged in n log n."""
+        accepted = []
+        leaving = []
+        for other in self.all_acquires:
+            leave = float("inf")
+            if other.grant_offer is not None:
+                leave = other.grant_offer - 1
+            if other.cancelled is not None:
+                leave = min(leave, other.cancelled)
+            if leave > other.edge:
+                accepted.append(other.edge)
+                leaving.append(leave)
+        accepted.sort()
+        leaving.sort()
         for record in self.all_acquires:
-            waiting = 0
-            for other in self.all_acquires:
-                if other is record or other.edge >= record.edge:
-                    continue
-                if other.grant_offer is not None and other.grant_offer <= record.edge + 1:
-                    continue
-                if other.cancelled is not None and other.cancelled <= record.edge:
-                    continue
-                waiting += 1
+            waiting = bisect.bisect_left(accepted, record.edge) - bisect.bisect_right(leaving, record.edge)
             if waiting >= 16:
                 raise Mismatch(f"acquire id {record.number} accepted at core edge {record.edge} with 16 acquires waiting")
 

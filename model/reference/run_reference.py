@@ -8,6 +8,8 @@ import os
 import subprocess
 import sys
 
+# the sources are read from REPOSITORY, by default the one that holds this file; --root names another, such as a
+# patched copy that eco/apply.py wrote, which has no tests/ of its own, so --cases can name the bad traces' folders
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 HERE = os.path.join(REPOSITORY, "model", "reference")
 LEVELS = ("rae_slice", "rae_quad")
@@ -47,13 +49,22 @@ def main():
     parser.add_argument("--work", default="/var/cache/rae/refmodel")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--level", choices=LEVELS, action="append")
+    parser.add_argument("--root", help="folder holding designs/, rtl/, sim/ and tb/ (default: this file's repository)")
+    parser.add_argument("--cases", action="append",
+                        help="folder of bad traces, which may be given more than once (default: tests/cases/reference)")
     arguments = parser.parse_args()
+    global REPOSITORY
+    if arguments.root:
+        REPOSITORY = os.path.abspath(arguments.root)
+    # the benches are built and run from REPOSITORY, so the work folder is taken from here before that
+    arguments.work = os.path.abspath(arguments.work)
+    cases = [os.path.abspath(folder) for folder in arguments.cases or [CASES]]
     failed = []
 
     # the check must reject every bad trace kept with the tests
-    bad_traces = sorted(glob.glob(os.path.join(CASES, "*.trace")))
+    bad_traces = sorted(trace for folder in cases for trace in glob.glob(os.path.join(folder, "*.trace")))
     if len(bad_traces) < 2:
-        failed.append(f"fewer than two bad traces in {CASES}")
+        failed.append(f"fewer than two bad traces in {', '.join(cases)}")
     for trace in bad_traces:
         level = "rae_quad" if os.path.basename(trace).startswith("rae_quad") else "rae_slice"
         with open(trace) as handle:

@@ -60,7 +60,6 @@ module rae_dl_tx (
   logic        ack_retires;
   logic [7:0]  ack_point_next;
   logic        nak_in_window;
-  logic        nak_jump;
   logic        nak_replay;
   logic        timer_replay;
   logic        outstanding;
@@ -102,11 +101,12 @@ module rae_dl_tx (
   assign ack_point_next = ack_retires ? flit_ack : ack_point;
   assign outstanding = next_new != ack_point;
 
-  // a negative acknowledgement of the next new number ends a replay early
+  // a negative acknowledgement replays from a number already sent, unless a replay
+  // from that number is running; one that names the next new number moves nothing
   assign nak_in_window = nak_offset <= 8'd128 && !nak_margin[7];
-  assign nak_jump = nak_received && nak_in_window && !(replay_active && replay_from == flit_seq);
-  assign nak_replay = nak_jump && nak_margin != 8'd0;
-  assign timer_replay = link_up && outstanding && replay_timer == 8'hFF && !nak_jump;
+  assign nak_replay = nak_received && nak_in_window && nak_margin != 8'd0
+                      && !(replay_active && replay_from == flit_seq);
+  assign timer_replay = link_up && outstanding && replay_timer == 8'hFF && !nak_replay;
 
   // flit choice, where a token numbered before the latest ack needs no credit
   // because the partner drops it as a copy
@@ -205,7 +205,7 @@ module rae_dl_tx (
   always_comb begin
     if (exchange) begin
       send_pointer_next = ack_point;
-    end else if (nak_jump) begin
+    end else if (nak_replay) begin
       send_pointer_next = flit_seq;
     end else if (timer_replay) begin
       send_pointer_next = ack_point_next;
@@ -231,7 +231,7 @@ module rae_dl_tx (
       replay_active <= outstanding;
     end else if (nak_replay || timer_replay) begin
       replay_active <= 1'b1;
-    end else if (nak_jump || send_pointer == next_new) begin
+    end else if (send_pointer == next_new) begin
       replay_active <= 1'b0;
     end
   end

@@ -116,11 +116,11 @@ module rae_quad_regs (
     assign stream_timeout[s] = timeout;
   end
 
-  // acquires granted by timeout
+  // acquires granted by timeout, held at the top of the count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acquire_timeouts <= '0;
-    end else if (timeout_granted) begin
+    end else if (timeout_granted & (acquire_timeouts != 16'hFFFF)) begin
       acquire_timeouts <= acquire_timeouts + 16'd1;
     end
   end
@@ -161,7 +161,7 @@ module rae_quad_regs (
 
   always_ff @(posedge response_clock) begin
     response_data <= read_data;
-    response_error <= ~select_any;
+    response_error <= ~select_any | (request_write & select_status);
   end
 
 endmodule
