@@ -348,7 +348,7 @@ Each group of ports ``slN_`` goes straight to slice ``N``, with nothing between 
 
 The die's token network must deliver every token that a quad sends on ``tkn_out`` to ``tkn_in`` of each of the other seven quads of the die. It may merge tokens of one quad and stream into the latest one, but the latest one must arrive. A token delivered back to its sender is harmless. Acquire requests arrive on ``tkn_acq_`` with an 8-bit tag, which returns with the grant on ``tkn_gnt_``.
 
-``cfg_quad_id[3:0]`` is the quad's number, unique over the chip's 16 quads. It must be tied or held constant while ``rst_core_n`` is high and may change only during a core reset.
+``cfg_quad_id[3:0]`` is the quad's number, unique over the chip's 16 quads. It must be tied, or held constant while ``rst_core_n`` is high and for three ``clk_core`` cycles after it falls, and may change only later in a core reset.
 
 Die link
 ~~~~~~~~

@@ -6,7 +6,7 @@ This document specifies what is seen at the ports and registers of the slice eng
 Conventions
 -----------
 
-Every handshake is valid/ready. A transfer takes place at a rising clock edge where both ``valid`` and ``ready`` are 1. A sender holds ``valid`` and its payload unchanged until the transfer, and never waits for ``ready`` before it asserts ``valid``. A receiver may assert ``ready`` without ``valid``. All ports of one interface belong to the clock named in its table.
+Every handshake is valid/ready. A transfer takes place at a rising clock edge where both ``valid`` and ``ready`` are 1. A sender holds ``valid`` and its payload unchanged until the transfer, and never waits for ``ready`` before it asserts ``valid``. A receiver may assert ``ready`` without ``valid``. All ports of one interface belong to the clock named in its table. A cycle count runs from the edge at which the transfer that starts it takes place to the edge after which the output's ``valid`` is 1.
 
 Epochs are 16-bit serial numbers. Epoch ``a`` has reached epoch ``b`` when ``(a - b) mod 65536`` is below 32768. The later of two epochs is the one that has reached the other. Streams are numbered 0 to 15, quads 0 to 15. A line address is 13 bits, with the row in bits 12:5 and the line within the row in bits 4:0. A line has four sectors, and a sector mask has bit ``k`` for sector ``k``.
 
@@ -128,9 +128,9 @@ A release of stream ``T`` with epoch ``E`` asks for every dirty line tagged ``T`
 * every sector set by a notice of stream ``T`` accepted at or before edge ``t`` (notices accepted in the same cycle as the release are covered by it), unless that sector was already written back between the notice and the release;
 * every conflict writeback of stream ``T`` queued by a notice accepted at or before edge ``t``.
 
-A notice of stream ``T`` accepted after ``t`` may or may not be written back by R. Either is correct. Releases of one stream send their tokens in the order in which they were accepted. Tokens of different streams come in any order. ``rel_ready`` is 0 while ``RELEASE_SLOTS`` releases are outstanding, and during reset and clear. A token is held on ``tok_`` until ``tok_ready``.
+A notice of stream ``T`` accepted after ``t`` may or may not be written back by R. Either is correct. Releases of one stream send their tokens in the order in which they were accepted. Tokens of different streams come in any order. A release is outstanding from its acceptance until its token is taken. ``rel_ready`` is 1 out of reset and clear whenever fewer than ``RELEASE_SLOTS`` releases are outstanding, and 0 otherwise. A token is held on ``tok_`` until ``tok_ready``.
 
-A slice walks its 256 rows once for each release, at one row per cycle while no merge holds the array. Several releases walk together, each from the row at which it joined, so a release with no dirty line completes in at most 272 cycles after acceptance (``release_idle_cycles``).
+A slice walks its 256 rows once for each release, at one row per cycle while no merge holds the array and a row buffer is free. Several releases walk together, each from the row at which it joined, so a release with no dirty line completes in at most 272 cycles after acceptance (``release_idle_cycles``) when no notice arrives and no earlier writeback is still unacknowledged at the end of its walk. Writeback numbers retire in order, so the token of a release also waits for every writeback of any stream that was issued before the release's own writebacks had all been issued.
 
 Writebacks and acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +141,7 @@ Each writeback carries a writeback number on ``wb_id``. Numbers are issued in in
 
 Each sector written back was set by a notice of that stream, and each set sector is written back at most once. A line can be written back twice for one release when a notice re-dirties it after the walker has read its row.
 
-The slice issues at most 128 writebacks that are not yet retired. A number is retired when it and every number before it are acknowledged. With ``wb_ready`` held at 1 and every acknowledgement returned at most 112 cycles after its writeback, in any order, the slice issues one writeback a cycle (``writeback_cycles_per_line`` at most 1.0 over a release of 32 full rows). ``ack_token_cycles``, the number of cycles from the acceptance of the acknowledgement that retires a release's last writeback to ``tok_valid``, is at most 4 when the release has finished its walk of 256 rows before that acknowledgement and ``tok_`` has no back-pressure. An acknowledgement that arrives while the release is still walking is followed by the token at the end of the walk. When one acknowledgement completes several releases, their tokens follow one every two cycles.
+The slice issues at most 128 writebacks that are not yet retired. A number is retired when it and every number before it are acknowledged. With ``wb_ready`` held at 1 and every acknowledgement returned at most 112 cycles after its writeback, in any order, the slice issues one writeback a cycle (``writeback_cycles_per_line`` at most 1.0 over a release of 32 full rows that follow one another in its walk). The walker reads no row while both row buffers are full, so clean rows between dirty ones pause the writebacks. ``ack_token_cycles``, the number of cycles from the acceptance of the acknowledgement that retires the last writeback that a release waits for to ``tok_valid``, is at most 4 when the release has finished its walk of 256 rows before that acknowledgement and ``tok_`` has no back-pressure. An acknowledgement that arrives while the release is still walking is followed by the token at the end of the walk. When one acknowledgement completes several releases, their tokens follow one every two cycles.
 
 Notice throughput
 ~~~~~~~~~~~~~~~~~
@@ -263,7 +263,7 @@ Quad top ports
      - in
      - 4
      - static
-     - this quad's number, held constant while ``rst_core_n`` is high
+     - this quad's number, held constant while ``rst_core_n`` is high and for three ``clk_core`` cycles after it falls
    * - ``scan_en``
      - in
      - 1
@@ -280,7 +280,7 @@ The die's eight quads and their partners on the other die share a quad number sp
 Token flow
 ~~~~~~~~~~
 
-Each slice sends its completion tokens to the top's join, which keeps the latest completed epoch of every stream in every slice. An entry is invalid after core reset and valid after the slice's first token of that stream. The quad's epoch of a stream is the serial minimum of its four entries, and exists only when all four are valid. Whenever the quad's epoch of a stream becomes later than the one last sent, the quad token ``{cfg_quad_id, stream, epoch}`` is applied to the quad's own token vector, sent on ``tkn_out`` and sent over the die link. Quad tokens are the latest value of a stream, not events. When a destination is busy, several epochs of one stream may reach it as one token with the latest value. The epochs that reach each destination for one stream never go backwards.
+Each slice sends its completion tokens to the top's join, which keeps the latest completed epoch of every stream in every slice. An entry is invalid after core reset and valid after the slice's first token of that stream. The quad's epoch of a stream is the serial minimum of its four entries, and exists only when all four are valid. The four slices' epochs of one stream must stay less than 32,768 apart. Whenever the quad's epoch of a stream becomes later than the one last sent, the quad token ``{cfg_quad_id, stream, epoch}`` is applied to the quad's own token vector, sent on ``tkn_out`` and sent over the die link. After a core reset, the first quad epoch of a stream is sent as soon as it exists. Quad tokens are the latest value of a stream, not events. When a destination is busy, several epochs of one stream may reach it as one token with the latest value. The epochs that reach each destination for one stream never go backwards.
 
 Tokens from ``tkn_in`` are applied to the token vector only. Tokens from the die link are applied to the token vector and passed on to ``tkn_out``, because each quad forwards its partner's tokens to its own die. A die-link token is passed on only when it changed its vector entry, so a token that the link sends again after an exchange never takes ``tkn_out`` backwards. Only the die link writes the partner quad's entries, so no epoch is lost by this. Tokens on ``tkn_out`` from the join and from the die link may come in any order relative to each other.
 
@@ -293,7 +293,7 @@ Acquires
 
 An acquire asks to be granted once every quad 0 to 15 has reached epoch ``tkn_acq_epoch`` on stream ``tkn_acq_stream``. A quad has reached it when its vector entry for the stream is valid and has reached the acquire's epoch. The quad's own entry counts like any other. Up to 16 acquires wait in the acquire queue, and ``tkn_acq_ready`` is 0 while it is full. Grants carry the acquire's ``tkn_acq_id`` and leave in any order. An acquire that is ready to be granted is granted, with ``tkn_gnt_timeout`` at 0, within 8 core cycles of the arrival of the token that completes it, without contention (``grant_latency_cycles``). The arrival counts from the edge at which the token is accepted on ``tkn_in``, from the edge at which the slice's last acknowledgement is accepted less ``ack_token_cycles``, or from the first edge of ``clk_core`` after the flit is sampled at ``dl_rx_``.
 
-An acquire on a disabled stream is granted at once. An acquire on a stream with a non-zero timeout that waits ``16 x STREAM_TIMEOUT`` core cycles or more is granted with ``tkn_gnt_timeout`` at 1. A token that arrives in the same cycle as the acquire is accepted is counted for it. An AXI write to ``STREAM_ENABLE`` or ``STREAM_TIMEOUT`` applies to every acquire, queued or new, from the core cycle in which the register changes, which is before the write response.
+An acquire on a disabled stream is granted at once. An acquire that has not been granted when its stream is enabled again waits as before. An acquire on a stream with a non-zero timeout that waits ``16 x STREAM_TIMEOUT`` core cycles or more is granted with ``tkn_gnt_timeout`` at 1. A token that arrives in the same cycle as the acquire is accepted is counted for it. An AXI write to ``STREAM_ENABLE`` or ``STREAM_TIMEOUT`` applies to every acquire, queued or new, from the core cycle in which the register changes, which is before the write response.
 
 Registers
 ~~~~~~~~~
@@ -406,22 +406,22 @@ The die link joins this quad to its partner quad on the other die. Each side sen
 
 The CRC is CRC-16 with the polynomial 0x1021 and an initial value of 0xFFFF, over bits 47 down to 0, most significant bit first, with no final inversion. Sequence numbers count modulo 256, and "before" and "after" compare them as serial numbers.
 
-**Receiving.** A flit whose CRC fails is dropped and counted in ``LINK_CRC_ERRORS``. A good token flit with the expected number is written into the 16-entry receive FIFO, and the expected number advances. A good token flit with a number before the expected one is a copy. It is dropped without a negative acknowledgement, and the receiver has its transmitter send its ``ack`` again, in an idle flit if nothing else goes out, so that a lost acknowledgement is repaired by the copy that it caused. A good token flit with a number after the expected one is dropped. At the first such drop, or the first CRC failure, after an accepted flit or an exchange, the receiver has its transmitter send one negative acknowledgement that names the expected number. It then drops flits silently until the expected one arrives. The receiver's ``ack`` value is the expected number less the tokens still in the FIFO, so a token counts as acknowledged only once the core side has taken it, and a flush of the FIFO loses nothing.
+**Receiving.** A flit whose CRC fails is dropped and counted in ``LINK_CRC_ERRORS``. A good token flit with the expected number is written into the 16-entry receive FIFO, and the expected number advances. A good token flit with a number before the expected one is a copy. It is dropped without a negative acknowledgement, and the receiver has its transmitter send its ``ack`` again, in an idle flit if nothing else goes out, so that a lost acknowledgement is repaired by the copy that it caused. A good token flit with a number after the expected one is dropped. At the first such drop, or the first CRC failure, after a token written into the receive FIFO or an exchange, the receiver has its transmitter send one negative acknowledgement. It names the number expected when it is loaded for sending, and one loaded in the cycle in which that token arrives still leaves. It then drops flits silently until the expected one arrives. The receiver's ``ack`` value is the expected number less the tokens still in the FIFO, so a token counts as acknowledged only once the core side has taken it, and a flush of the FIFO loses nothing.
 
 **Credits.** The receive FIFO's 16 entries are the link's credits, and the ``ack`` field carries them. A transmitter sends token ``n`` only while ``n`` is less than 16 after the latest ``ack`` received. So no token can arrive for which the FIFO has no entry, and a lost or corrupted flit costs no credit, because the next good flit carries ``ack`` again.
 
 **Transmitting and replay.** The core side writes each token for the link into the 128-entry replay buffer, in which it stays until an ``ack`` after its number arrives. An ``ack`` that lies outside the numbers sent and not yet acknowledged retires nothing. The transmitter sends each token once in order. It sends again from the number that a negative acknowledgement names, unless it is already replaying from that number, and from its oldest unacknowledged token when no acknowledgement has advanced for 256 ``clk_dl`` cycles while tokens are unacknowledged. Each replay is counted in ``LINK_REPLAYS``. A negative acknowledgement goes out ahead of any token. With nothing to send, a side sends an idle flit when its ``ack`` value has changed since the last flit it sent, and otherwise holds ``dl_tx_valid`` at 0. A side that is up and has sent nothing for 256 ``clk_dl`` cycles sends an idle flit with its current ``ack``, because the last flit that carried it may have been lost.
 
-**Exchange after reset.** After a reset of its link domain a side sends an exchange request, and again every 256 ``clk_dl`` cycles until it receives an exchange, and sends nothing else. It drops every flit but an exchange while it waits, so its oldest unacknowledged number stays fixed. A good exchange, request or reply, makes a side take the exchange's ``seq`` as its own expected number and send from its own oldest unacknowledged token on. The ``ack`` of a reply is taken as the latest acknowledgement. The ``ack`` of a request is ignored, since the requesting side's receive FIFO is empty and its expected number is not yet known, and the side that receives it takes its own oldest unacknowledged number as the latest acknowledgement. An ``ack`` retires a token only when it lies after that token and within the numbers sent. A side that receives a request answers with one exchange reply. A reply is never answered, so the exchange ends. Tokens that were sent before the exchange and not acknowledged are sent again, and a repeated token is harmless because the vector keeps the later epoch.
+**Exchange after reset.** After a reset of its link domain a side sends an exchange request, and again every 256 ``clk_dl`` cycles until it receives an exchange, and sends nothing else. It drops every flit but an exchange while it waits, so its oldest unacknowledged number stays fixed. A good exchange, request or reply, makes a side take the exchange's ``seq`` as its own expected number and send from its own oldest unacknowledged token on. This sending again counts as replaying from the oldest number for the rule on negative acknowledgements, and is not counted in ``LINK_REPLAYS``. The ``ack`` of a reply is taken as the latest acknowledgement. The ``ack`` of a request is ignored, since the requesting side's receive FIFO is empty and its expected number is not yet known, and the side that receives it takes its own oldest unacknowledged number as the latest acknowledgement. An ``ack`` retires a token only when it lies after that token and within the numbers sent. A side that receives a request answers with one exchange reply. A reply is never answered, so the exchange ends. Tokens that were sent before the exchange and not acknowledged are sent again, and a repeated token is harmless because the vector keeps the later epoch.
 
 **Details of the implementation.** These choices are within the rules above, and a partner must accept them.
 
-* A side sends, in this order of priority, an exchange reply, a negative acknowledgement, a token, an idle flit.
+* A side sends, in this order of priority, an exchange reply, a negative acknowledgement, a token, an idle flit. An idle flit that carries a new ``ack`` can leave one cycle ahead of an exchange reply.
 * One copy draws one repeat of ``ack``. A flit already in the two output stages when the copy arrives does not count as that repeat, so the repeat can follow the copy by up to four ``clk_dl`` cycles.
 * A good flit with an undefined ``kind`` is treated as a CRC failure for the negative acknowledgement, and is not counted in ``LINK_CRC_ERRORS``.
 * A negative acknowledgement that names the next new number moves nothing and is not counted as a replay. One outside the numbers sent is ignored. "Already replaying" lasts until the send pointer has caught up with the highest number sent.
 * The replay timer restarts on progress of the acknowledgement, on any replay, on an exchange, and while nothing is unacknowledged.
-* After a reset of its link domain a side waits 8 to 11 ``clk_dl`` cycles, while the core side flushes the receive FIFO, before its first exchange request, and ignores exchanges that arrive in that time. The partner repeats its request.
+* After ``rst_dl_n`` a side sends its first exchange request at the eighth or ninth ``clk_dl`` edge after the one that first samples ``rst_dl_n`` high, while the core side flushes the receive FIFO. After ``rst_core_n`` it sends it at the sixth, seventh or eighth ``clk_dl`` edge after the first one that follows the rise, as the phase between the two clocks decides. An exchange sampled at ``dl_rx_`` before the second ``clk_dl`` edge ahead of that request is ignored, and the partner repeats its request.
 * For one cycle after an exchange is taken, the two output stages hold, so a flit that was about to leave carries the new ``ack``.
 * The link counters read 0 while the link domain is in reset.
 

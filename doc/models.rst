@@ -46,7 +46,7 @@ The three timers are abstracted. The replay timer may expire only when every fli
 
 Decisions made where the specification is open:
 
-* The first drop after an exchange draws a negative acknowledgement, as the first drop after an accepted flit does.
+* The first drop after an exchange draws a negative acknowledgement, as the first drop after a token written into the receive FIFO does.
 * A link reset keeps the replay buffer's oldest number and contents, forgets which tokens were sent, and sends again from the oldest after the exchange.
 * "Already replaying from that number" means that the current replay started at that number and has not yet caught up. A negative acknowledgement outside the sent range is ignored.
 * The credit limit is taken from the latest acknowledgement received, even when it lies before the oldest unacknowledged number.

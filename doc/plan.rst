@@ -522,7 +522,7 @@ The configurations are ``signoff/rae_slice.toml`` and ``signoff/rae_quad.toml``,
      - at most 272
    * - ``rae_slice``
      - ``writeback_cycles_per_line``
-     - cycles per writeback in a release of 32 full rows, ``wb_ready`` held high, acknowledgements up to 112 cycles late
+     - cycles per writeback in a release of 32 full rows that follow one another in the walk, ``wb_ready`` held high, acknowledgements up to 112 cycles late
      - at most 1.0
    * - ``rae_slice``
      - ``notice_cycles_same_row``
