@@ -16,7 +16,6 @@ help:
 	@echo "make ci             what .ci/run runs"
 	@echo "make signoff        every level from a clean checkout to GDS, sign-off, hand-off views and own checks"
 	@echo "make handoff        hand-off views of both levels under build/handoff"
-	@echo "make release-1-2    release 1.2, the metal-only change of eco/rae_quad/ on the routed quad, to GDS and sign-off"
 	@echo "make metal-eco      ECO_CHANGE=FILE on ECO_BASE's routed level, with spares only, to GDS and sign-off"
 
 # protocol and pipeline models
@@ -45,7 +44,6 @@ check-bench-exit:
 -include flow/back.mk
 -include flow/handoff.mk
 -include flow/eco.mk
--include eco/eco.mk
 
 # what CI runs on every landing
 ci:
@@ -53,9 +51,8 @@ ci:
 
 # layout pictures for the README: make picture LEVEL=rae_slice STAGE=place
 STAGE ?= place
-# PICTURE_CHANGE: a metal-only change file whose cells are drawn in green (for LEVEL=rae_quad_eco, the change of
-# release 1.2)
-PICTURE_CHANGE ?= $(if $(filter rae_quad_eco,$(LEVEL)),$(ECO_CHANGE))
+# PICTURE_CHANGE: a metal-only change file whose cells are drawn in green
+PICTURE_CHANGE ?=
 picture:
 	@mkdir -p $(BUILD)/pictures
 	DATABASE=$(BUILD)/$(LEVEL)/$(STAGE).odb BOXES=$(BUILD)/pictures/$(LEVEL)_$(STAGE).boxes CHANGE=$(PICTURE_CHANGE) \
@@ -144,17 +141,12 @@ check-floorplan:
 	    openroad -exit -no_init -threads $(NUM_THREADS) flow/check/floorplan_check.tcl || exit 1; \
 	done
 
-# Every level to GDS and sign-off, release 1.2's metal-only change on the quad with its own sign-off, the
-# hand-off views of both releases, then the project's own checks and scan shift simulations on each. Every
-# part runs and any failure fails.
+# Every level to GDS and sign-off, the hand-off views, then the project's own checks and the scan shift
+# simulations. Every part runs and any failure fails.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-flow || status=1; \
-	$(MAKE) --no-print-directory release-1-2 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory release-tree release-handoff || status=1; \
 	$(MAKE) --no-print-directory ABSTRACT_FROM=final checks || status=1; \
-	$(MAKE) --no-print-directory release-checks || status=1; \
 	$(MAKE) --no-print-directory ABSTRACT_FROM=final SCAN_SIM_STAGE=final scan-sim-rae_slice scan-sim-rae_quad || status=1; \
-	$(MAKE) --no-print-directory release-scan-sim || status=1; \
 	exit $$status

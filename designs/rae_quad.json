@@ -80,6 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=dl_errors",
+      "+test=dl_nak_next_new",
       "+test=dl_reset",
       "+test=core_reset",
       "+test=axi_reset",

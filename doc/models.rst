@@ -48,7 +48,7 @@ Decisions made where the specification is open:
 
 * The first drop after an exchange draws a negative acknowledgement, as the first drop after a token written into the receive FIFO does.
 * A link reset keeps the replay buffer's oldest number and contents, forgets which tokens were sent, and sends again from the oldest after the exchange.
-* "Already replaying from that number" means that the current replay started at that number and has not yet caught up. A negative acknowledgement outside the sent range is ignored.
+* "Already replaying from that number" means that the current replay started at that number and has not yet caught up. A negative acknowledgement that names the next new number moves nothing, and one outside the sent range is ignored.
 * The credit limit is taken from the latest acknowledgement received, even when it lies before the oldest unacknowledged number.
 * A reset is modelled as instantaneous, followed by a period in which the end drops everything and sends nothing. The period ends only when the link's round trip has passed (the constant ``LONG_RESET``).
 
@@ -90,44 +90,44 @@ The cases below ran on four threads with rumur 2025.02.02. States are distinct s
      - die_link
      - 2 CRC errors, 3 tokens one way and 1 back
      - no error
-     - 2,695,074
-     - 54
+     - 2,677,713
+     - 55
    * - ``link_resets``
      - die_link
      - 1 error, 2 link resets, 4 tokens
      - no error
-     - 1,307,415
-     - 21
+     - 1,284,132
+     - 19
    * - ``link_core_resets``
      - die_link
      - 1 error, 2 core resets, 4 tokens
      - no error
-     - 1,892,458
-     - 26
+     - 1,860,954
+     - 25
    * - ``link_both_resets``
      - die_link
      - 1 error, 1 link and 1 core reset, 4 tokens
      - no error
-     - 2,663,398
-     - 38
+     - 2,624,485
+     - 39
    * - ``link_no_ack_refresh``
      - die_link
      - no acknowledgement refresh, 1 error
      - liveness violated
-     - 950,177
+     - 949,329
      - 16
    * - ``link_request_ack_taken``
      - die_link
      - request's ack taken, 1 link reset
      - token retired before delivery
-     - 9,457
+     - 992
      - 0
    * - ``link_short_reset``
      - die_link
      - reset shorter than the round trip, 2 link resets
      - token retired before delivery
-     - 7,467
-     - 0
+     - 150,015
+     - 1
    * - ``slice_pipeline``
      - slice_pipeline
      - rules 1 to 4

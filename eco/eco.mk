@@ -1,3 +1,74 @@
+# Release 1.2's metal-only change of release 1.1's quad, kept with its patches. The rules run at commit 8da41aa,
+# on release 1.1's sources, where the Makefile includes this file and the first part below stands in flow/eco.mk.
+# Later sources carry the patches, and their Makefile includes neither.
+ECO_CHANGE := eco/rae_quad/release_1_2.eco
+
+# Release 1.2 is release 1.1's quad with the RTL patches of eco/rae_quad/. The patched RTL is synthesized
+# as the base flow synthesizes the quad, in a copy of the sources, and is the netlist that the change is
+# proved against.
+ECO_RTL_PATCHES := eco/rae_quad/rtl-slverr.patch eco/rae_quad/rtl-saturate.patch
+ECO_SYNTH := $(BUILD)/rae_quad_eco/synth
+
+$(ECO_SYNTH).stamp: FORCE $(KIT)/lib/SS.list $(rtl_rae_quad) $(ECO_RTL_PATCHES) eco/apply.py $(views_rae_quad) \
+  flow/scripts/synth.tcl flow/levels/rae_quad.tcl
+	$(write_stamp)
+
+$(ECO_SYNTH).v: $(ECO_SYNTH).stamp
+	@echo "yosys synth (rae_quad with $(ECO_RTL_PATCHES))"
+	@python3 eco/apply.py --out $(@D)/src $(ECO_RTL_PATCHES) > $(@D)/apply.log
+	@ln -sfn $(CURDIR)/flow $(@D)/src/flow
+	@cd $(@D)/src && LEVEL=rae_quad KIT=$(abspath $(KIT)) OUT=$(abspath $(@D)) yosys -c flow/scripts/synth.tcl \
+	  > $(abspath $(@D))/synth.log 2>&1 || { tail -30 $(@D)/synth.log; echo "failed: synth of the patched quad"; exit 1; }
+	@grep -E 'cells$$|Chip area' $(@D)/synth_stat.txt
+
+.PHONY: synth-rae_quad_eco
+synth-rae_quad_eco: $(ECO_SYNTH).v
+
+# Release 1.2's hand-off and own checks read a tree of links in which the changed quad stands under the
+# quad's name beside release 1.1's slice, so that they run as on the base. Files of the quad that the change
+# leaves as they are link to the base's, folders are left out so that no work folder is shared, and the
+# slice's views and hand-off are release 1.1's. Nothing under the tree is remade from it (make -o).
+RELEASE_TREE := $(BUILD)/release_1_2
+ECO_QUAD_FILES := synth.v final.odb final.def final.v final.spef final.gds
+release_old := $(foreach file,rae_quad/final.odb rae_quad/final.spef rae_quad/final.gds rae_slice/final.odb \
+  rae_slice/final.spef rae_slice/final.gds rae_slice/abstract/rae_slice.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),rae_slice/abstract/rae_slice_$(corner).lib) kit/lib/SS.list kit_ocv/late/SS.list,\
+  -o $(RELEASE_TREE)/$(file))
+release_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(RELEASE_TREE) ABSTRACT_FROM=final $(release_old)
+
+.PHONY: release-tree release-handoff release-checks release-scan-sim
+release-tree:
+	@for file in $(addprefix $(ECO_OUT)/,$(ECO_QUAD_FILES)); do \
+	  [ -f $$file ] || { echo "failed: the release tree needs $$file"; exit 1; }; \
+	done
+	@rm -rf $(RELEASE_TREE)
+	@mkdir -p $(RELEASE_TREE)/rae_quad $(RELEASE_TREE)/signoff $(RELEASE_TREE)/handoff/work
+	@for entry in kit kit_ocv kit.stamp kit_ocv.stamp rae_slice; do ln -s $(abspath $(BUILD))/$$entry $(RELEASE_TREE)/$$entry; done
+	@for file in $(BUILD)/rae_quad/*; do [ -f $$file ] && ln -s $(abspath $$file) $(RELEASE_TREE)/rae_quad/; done; true
+	@for file in $(ECO_QUAD_FILES); do ln -sfn $(abspath $(ECO_OUT))/$$file $(RELEASE_TREE)/rae_quad/$$file; done
+	@ln -s $(abspath $(BUILD))/signoff/rae_slice $(RELEASE_TREE)/signoff/rae_slice
+	@ln -s $(abspath $(ECO_SIGNOFF)) $(RELEASE_TREE)/signoff/rae_quad
+	@ln -s $(abspath $(BUILD))/handoff/rae_slice $(RELEASE_TREE)/handoff/rae_slice
+	@ln -s $(abspath $(BUILD))/handoff/work/rae_slice $(RELEASE_TREE)/handoff/work/rae_slice
+	@echo "release tree $(RELEASE_TREE): rae_quad from $(ECO_OUT), sign-off from $(ECO_SIGNOFF)"
+
+release-handoff:
+	$(release_make) handoff-views-rae_quad
+
+# the four-state simulation reads the patched RTL
+release-checks:
+	$(release_make) XCHECK_ROOT=$(abspath $(ECO_QUAD_SRC)) checks
+
+release-scan-sim:
+	$(release_make) SCAN_SIM_STAGE=final scan-sim-rae_quad
+
+# release 1.2 from release 1.1's routed quad: the patched sources, their synthesis and the metal-only change
+.PHONY: release-1-2
+release-1-2:
+	$(MAKE) --no-print-directory ABSTRACT_FROM=final eco-src synth-rae_quad_eco
+	$(MAKE) --no-print-directory ABSTRACT_FROM=final metal-eco
+
+
 # the patches in the order applied: the RTL changes, the new runs under release 1.1's rules, release 1.2's rules
 # in the bench, and release 1.2's rules in the reference model
 ECO_QUAD_PATCHES ?= eco/rae_quad/rtl-slverr.patch eco/rae_quad/rtl-saturate.patch eco/rae_quad/tb-runs.patch \

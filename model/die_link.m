@@ -167,14 +167,10 @@ procedure take_nak(e: end_t; n: seq_t);
 var d: seq_t;
 begin
   d := sub(n, link[e].oldest);
-  if d <= link[e].high then
+  if d < link[e].high then
     if !(!isundefined(link[e].replay_start) & link[e].replay_start = n) then
       link[e].next := d;
-      if d < link[e].high then
-        link[e].replay_start := n;
-      else
-        undefine link[e].replay_start;
-      end;
+      link[e].replay_start := n;
     end;
   end;
 end;

@@ -1095,6 +1095,89 @@ module rae_quad_tb;
     axi_check(8'h10);
   endtask
 
+  task automatic wait_dut_restart(input int cycles, output bit seen);
+    automatic int count = dut_restarts;
+    /* verilator unroll_disable */
+    for (int i = 0; i < cycles && dut_restarts == count; i++) @(posedge clk_dl);
+    #0.2;
+    seen = dut_restarts != count;
+  endtask
+
+  // negative acknowledgements that name the next new number, which move nothing: against the first sending of
+  // a token, against the replay timer's expiry, and inside a timer replay
+  task automatic run_dl_nak_next_new();
+    bit          seen;
+    longint      previous;
+    longint      gap;
+    int          offset;
+    int          replays;
+    int          periods;
+    start_watchdog(60000);
+    wait_link_up(3000);
+    chk_link_status = 1;
+    chk_crc_exact = 1'b1;
+    chk_replays_exact = 1'b1;
+    set_all_timeouts(10, 14);
+
+    // the partner's receive entries full and its core side taking nothing, so the window is shut
+    make_backlog(16'hffff, 4, 40);
+    wait_dl(40);
+
+    // the window opened by one number, with a negative acknowledgement of the partner's expected number from
+    // zero to seven cycles behind the acknowledgement, so that one meets the first sending of that number and
+    // later ones name it once it has left
+    replays = dut_replays_seen;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 24; k++) begin
+      p_take_dc.push_back(dc + 2);
+      inj_nak_dc.push_back(dc + 2 + k % 8);
+      wait_dl(40);
+      if (k % 8 == 7) axi_check(8'h10);
+    end
+    replays = dut_replays_seen - replays;
+
+    // timer replays with the window shut, one period for each offset of a negative acknowledgement of the next
+    // new number. Every fourth period also has one early, inside the replay.
+    wait_dut_restart(600, seen);
+    if (!seen) fail("no timer replay with the window shut");
+    previous = dut_restart_dc;
+    periods = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 29; k++) begin
+      offset = 236 + k;
+      if (k % 4 == 1) inj_nak_dc.push_back(previous + 3 + k / 4);
+      inj_nak_dc.push_back(previous + offset);
+      wait_dut_restart(600, seen);
+      if (!seen) begin
+        fail($sformatf("no timer replay in 600 cycles, negative acknowledgement of the next new number %0d cycles after the last one",
+                       offset));
+        break;
+      end
+      gap = dut_restart_dc - previous;
+      if (gap < 254 || gap > 258) begin
+        fail($sformatf("timer replay %0d cycles after the previous one, negative acknowledgement of the next new number %0d cycles after it",
+                       gap, offset));
+      end
+      if (dut_restart_after != dut_sent_high) begin
+        fail($sformatf("timer replay ended at %0d, short of the highest number sent %0d", dut_restart_after, dut_sent_high));
+      end
+      if (dut_restart_seq != partner_ack_value()) begin
+        fail($sformatf("timer replay from %0d, oldest unacknowledged %0d", dut_restart_seq, partner_ack_value()));
+      end
+      previous = dut_restart_dc;
+      periods++;
+    end
+    note($sformatf("negative acknowledgements of the next new number: %0d replays in 24 openings, %0d timer periods",
+                   replays, periods));
+
+    wait_dl(40);
+    axi_check(8'h10);
+    settle(1500);
+    check_settled(1'b1);
+    axi_check(8'h0c);
+    axi_check(8'h10);
+  endtask
+
   task automatic run_dl_reset();
     start_watchdog(80000);
     wait_link_up(3000);
@@ -1801,6 +1884,7 @@ module rae_quad_tb;
     case (test_name)
       "workload": run_workload();
       "dl_errors": run_dl_errors();
+      "dl_nak_next_new": run_dl_nak_next_new();
       "dl_reset": run_dl_reset();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();

@@ -99,6 +99,11 @@
   logic [7:0]  inj_tx_seq;
   int          inj_tx_seq_count;
 
+  // edges at which the partner sends a negative acknowledgement of its expected number with no gap behind it,
+  // and at which its core side takes one token whatever the drain settings
+  longint      inj_nak_dc [$];
+  longint      p_take_dc [$];
+
   // mirror of the receiver on this side, and what the transmitter on this side may do
   int          m_state;
   logic [7:0]  m_expected;
@@ -129,6 +134,9 @@
   int          dut_restarts;
   int          dut_replays_seen;
   int          dut_restart_index;
+  longint      dut_restart_dc;
+  logic [7:0]  dut_restart_seq;
+  logic [7:0]  dut_restart_after;
   longint      dut_last_token_dc;
   logic [7:0]  dut_last_ack;
   bit          dut_last_ack_valid;
@@ -180,6 +188,8 @@
     inj_rx_seq_count = 0;
     inj_tx_seq = 8'h0;
     inj_tx_seq_count = 0;
+    inj_nak_dc.delete();
+    p_take_dc.delete();
     m_state = MIRROR_BLOCKED;
     m_expected = 8'h0;
     m_dropping = 1'b0;
@@ -197,6 +207,9 @@
     ack_advance_dc = 0;
     ack_advance_prev_dc = 0;
     dut_restarts = 0;
+    dut_restart_dc = 0;
+    dut_restart_seq = 8'h0;
+    dut_restart_after = 8'h0;
     dut_replays_seen = 0;
     dut_last_token_dc = 0;
     dut_last_ack_valid = 1'b0;
@@ -592,6 +605,9 @@
         if (dut_last_seq_valid && seq != 8'(dut_last_seq + 1)) begin
           dut_restarts++;
           dut_restart_index = dut_token_dc.size() - 1;
+          dut_restart_dc = dc;
+          dut_restart_seq = seq;
+          dut_restart_after = dut_last_seq;
           if (dut_last_token_dc - exchange_delivered_dc > 16) begin
             dut_replays_seen++;
             if (dut_last_token_dc - nak_delivered_dc[seq] > 16
@@ -628,6 +644,7 @@
     automatic logic [63:0] flit;
     automatic logic [63:0] next_flit;
     automatic bit          next_valid;
+    automatic bit          take;
     automatic token_t      token;
     automatic int          q;
     automatic int          s;
@@ -664,8 +681,10 @@
       if (!p_in_reset) partner_receive(flit);
     end
 
+    take = p_take_dc.size() != 0 && p_take_dc[0] <= dc;
+    if (take) p_take_dc.pop_front();
     if (!p_in_reset && p_fifo.size() != 0
-        && (p_drain_every != 0 ? dc % p_drain_every == 0 : $urandom_range(0, 99) < p_drain_pct)) begin
+        && (take || (p_drain_every != 0 ? dc % p_drain_every == 0 : $urandom_range(0, 99) < p_drain_pct))) begin
       token = p_fifo.pop_front();
       p_tokens_taken++;
     end
@@ -686,6 +705,14 @@
       q = pick_stream(p_quads);
       s = pick_stream(p_streams);
       p_source.push_back(partner_token(q, s));
+    end
+
+    if (inj_nak_dc.size() != 0 && inj_nak_dc[0] <= dc) begin
+      inj_nak_dc.pop_front();
+      if (!p_in_reset && !p_waiting) begin
+        p_nak_pending = 1'b1;
+        p_nak_seq = p_expected;
+      end
     end
 
     next_valid = partner_transmit(next_flit);

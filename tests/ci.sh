@@ -35,20 +35,12 @@ step "quad lock, design, bench, mutants, coverage" signoff_only rae_quad lock,de
 # every bench run's port trace against the Python reference model
 step "reference model" make reference
 
-# Release 1.2: the patches of eco/rae_quad/ applied to a copy, its bench with coverage and its reference model.
-# Its mutants and the faults that drop each change run in its sign-off under make signoff, to keep CI short.
-step "release 1.2 sources" make eco-src
-step "release 1.2 lock, design, bench, coverage" signoff_only rae_quad_eco lock,design,bench,coverage ci_rae_quad_eco
-step "release 1.2 reference model" make eco-reference
-
 # the slice's flow through global placement, held to its constraints, supplies and floorplan
 step "slice flow through global placement" make flow-ci
 step "slice early sign-off" signoff run signoff/rae_slice.toml --early build/rae_slice/global_place.odb -j "$jobs"
 step "SPEF stitcher of the flat timing check" make check-spef-stitch
 step "LEF check on bad inputs" make check-lef-bad
-step "scan path check on bad inputs" make check-scan-same-bad
 step "quad synthesis" make synth-rae_quad
-step "release 1.2 quad synthesis" make synth-rae_quad_eco
 step "quad early sign-off" signoff run signoff/rae_quad.toml --early build/rae_quad/synth.v -j "$jobs"
 
 echo
