@@ -1,6 +1,6 @@
-# Release 1.2's metal-only change of release 1.1's quad, kept with its patches. The rules run at commit 8da41aa,
-# on release 1.1's sources, where the Makefile includes this file and the first part below stands in flow/eco.mk.
-# Later sources carry the patches, and their Makefile includes neither.
+# Release 1.2's metal-only change of release 1.1's quad, kept with its patches. The rules run at commit
+# 07be87e (release 1.2) on release 1.1's sources, where the Makefile includes this file and the first part
+# below stands in flow/eco.mk. Later sources carry the patches, and their Makefile includes neither.
 ECO_CHANGE := eco/rae_quad/release_1_2.eco
 
 # Release 1.2 is release 1.1's quad with the RTL patches of eco/rae_quad/. The patched RTL is synthesized

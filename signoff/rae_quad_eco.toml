@@ -1,7 +1,8 @@
 include = ["signoff/rae_quad.limits.toml", "signoff/rae_quad.bumps.toml", "signoff/rae_quad.common.toml"]
 design = "$src/rae_quad.json"
 
-# release 1.1's routed quad, the patched sources and the metal-only change's output
+# release 1.2, which runs at commit 07be87e: release 1.1's routed quad, the patched sources and the
+# metal-only change's output
 [vars]
 base = "build/rae_quad"
 src = "build/eco/rae_quad/src"

@@ -392,14 +392,15 @@ module rae_quad_tb;
       if (in_reset && (sl_wn_ready[n] || sl_rel_ready[n] || sl_wbk_ready[n])) begin
         fail($sformatf("slice %0d: a ready is 1 during core reset", n));
       end
-      if (slice_clearing[n] && !in_reset && sl_wn_ready[n] && sl_rel_ready[n] && sl_wbk_ready[n]) begin
-        slice_clearing[n] = 1'b0;
+      if (slice_clearing[n] && !in_reset && slice_ready_edge[n] <= core_release_edge
+          && (sl_wn_ready[n] || sl_rel_ready[n] || sl_wbk_ready[n])) begin
         slice_ready_edge[n] = tick;
         if (tick < core_release_edge + 250) begin
-          fail($sformatf("slice %0d ready %0d cycles after core reset, before its arrays can be cleared", n,
-                         tick - core_release_edge));
+          fail($sformatf("slice %0d: ready %b (wn, rel, wbk) %0d cycles after core reset, before its arrays can be cleared", n,
+                         {sl_wn_ready[n], sl_rel_ready[n], sl_wbk_ready[n]}, tick - core_release_edge));
         end
       end
+      if (slice_clearing[n] && !in_reset && sl_wn_ready[n] && sl_rel_ready[n] && sl_wbk_ready[n]) slice_clearing[n] = 1'b0;
       if (slice_clearing[n] && rst_core_n && !in_reset && tick > slice_clear_deadline) begin
         fail($sformatf("slice %0d not ready 300 cycles after core reset", n));
         slice_clearing[n] = 1'b0;
@@ -762,6 +763,31 @@ module rae_quad_tb;
     end
   endtask
 
+  // pairs of rows that differ in one address bit, with one line in each half of the row and the two rows
+  // under different streams, so that an array row answering for the other shows as a wrong writeback
+  task automatic array_row_pairs(input int first, input int second);
+    logic [7:0] row;
+    logic [7:0] other;
+    /* verilator unroll_disable */
+    for (int b = 0; b < 8; b++) begin
+      row = 8'ha5 & ~8'(1 << b);
+      other = 8'ha5 | 8'(1 << b);
+      /* verilator unroll_disable */
+      for (int n = 0; n < 4; n++) begin
+        wn_queue[n].push_back({{row, 5'(b)}, 4'b0011, 4'(first)});
+        wn_queue[n].push_back({{other, 5'(b)}, 4'b0110, 4'(second)});
+        wn_queue[n].push_back({{row, 5'(16 + b)}, 4'b1001, 4'(first)});
+        wn_queue[n].push_back({{other, 5'(16 + b)}, 4'b1100, 4'(second)});
+      end
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 400 && wn_queue[0].size() + wn_queue[1].size() + wn_queue[2].size() + wn_queue[3].size() != 0; i++) begin
+      @(posedge clk_core);
+    end
+    release_rounds(16'(1 << first) | 16'(1 << second), 1);
+    wait_core(450);
+  endtask
+
   // 256 tokens to one vector row, back to back
   real token_rate;
 
@@ -950,6 +976,11 @@ module rae_quad_tb;
     /* verilator unroll_disable */
     for (int a = 0; a < 8; a++) axi_check(8'(a * 4));
 
+    // after the random traffic, so that its sequence is not moved
+    array_row_pairs(12, 13);
+    settle(200);
+    check_settled(1'b1);
+
     $display("FIGURE grant_latency_cycles %0d", latency_worst);
     $display("FIGURE token_cycles_per_update %0.3f", token_rate);
   endtask
@@ -1104,7 +1135,8 @@ module rae_quad_tb;
   endtask
 
   // negative acknowledgements that name the next new number, which move nothing: against the first sending of
-  // a token, against the replay timer's expiry, and inside a timer replay
+  // a token, against the replay timer's expiry, and inside a timer replay. Then ones that name the number a
+  // running replay started from, which move nothing either.
   task automatic run_dl_nak_next_new();
     bit          seen;
     longint      previous;
@@ -1112,6 +1144,9 @@ module rae_quad_tb;
     int          offset;
     int          replays;
     int          periods;
+    int          restarts;
+    int          corrupted;
+    logic [7:0]  oldest;
     start_watchdog(60000);
     wait_link_up(3000);
     chk_link_status = 1;
@@ -1169,6 +1204,47 @@ module rae_quad_tb;
     end
     note($sformatf("negative acknowledgements of the next new number: %0d replays in 24 openings, %0d timer periods",
                    replays, periods));
+
+    // the partner's link domain reset after a timer replay, and the first token sent again after the exchange
+    // corrupted. Its negative acknowledgement names the oldest number, which the quad is already sending again
+    // from, so only the timer replays it.
+    wait_dl(40);
+    oldest = partner_ack_value();
+    restarts = dut_restarts;
+    replays = dut_replays_seen;
+    inj_tx_seq = oldest;
+    inj_tx_seq_count = 1;
+    partner_reset(1'b0, 40);
+    wait_dl(150);
+    if (inj_tx_seq_count != 0) fail("bench: no token sent again after the exchange");
+    if (dut_restarts != restarts + 1) begin
+      fail($sformatf("%0d restarts after an exchange and a negative acknowledgement of the oldest number %0d, expected 1",
+                     dut_restarts - restarts, oldest));
+    end
+    wait_dut_restart(300, seen);
+    if (!seen || dut_restart_seq != oldest) fail($sformatf("no timer replay from %0d after the exchange", oldest));
+    if (dut_replays_seen != replays + 1) fail($sformatf("%0d replays after the exchange, expected 1", dut_replays_seen - replays));
+    axi_check(8'h10);
+
+    // a bad token with the window open, and a second negative acknowledgement of its number one cycle after
+    // the first, while the replay from it runs
+    wait_dl(40);
+    if (tokens_out_join - link_fresh < 12) fail("bench: too few tokens of this side left to send");
+    restarts = dut_restarts;
+    replays = dut_replays_seen;
+    corrupted = inj_tx_done;
+    inj_tx_seq = dut_sent_high + 8'd4;
+    inj_tx_seq_count = 1;
+    p_drain_pct = 100;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 400 && inj_tx_done == corrupted; i++) wait_dl(1);
+    if (inj_tx_done == corrupted) fail("bench: bad token not sent");
+    inj_nak_dc.push_back(dc);
+    wait_dl(100);
+    if (dut_restarts != restarts + 1 || dut_replays_seen != replays + 1) begin
+      fail($sformatf("%0d restarts and %0d replays for two negative acknowledgements of %0d, expected 1",
+                     dut_restarts - restarts, dut_replays_seen - replays, inj_tx_seq));
+    end
 
     wait_dl(40);
     axi_check(8'h10);

@@ -147,6 +147,10 @@
   int          dut_tokens_sent;
   longint      dut_token_dc [$];
 
+  // first clk_dl edges that sample each reset high, for the timing of the first exchange request
+  longint      dl_port_high_dc;
+  longint      dl_core_high_dc;
+
   // what arrived from this side, per core reset
   token_t      link_seen [256];
   bit          link_seen_valid [256];
@@ -221,6 +225,8 @@
     win_base = 8'h0;
     dut_tokens_sent = 0;
     dut_token_dc.delete();
+    dl_port_high_dc = -1;
+    dl_core_high_dc = -1;
     /* verilator unroll_disable */
     for (int i = 0; i < 256; i++) begin
       nak_delivered_dc[i] = -1000;
@@ -538,6 +544,23 @@
     end
   endfunction
 
+  // the first exchange request after the link domain leaves reset, timed from whichever reset ended it
+  function automatic void request_timing_check();
+    automatic longint sent = dc - 1;
+    if (dl_port_high_dc < 0 || dl_core_high_dc < 0) return;
+    if (dl_port_high_dc >= dl_core_high_dc) begin
+      if (sent - dl_port_high_dc < 8 || sent - dl_port_high_dc > 9) begin
+        fail($sformatf("die link: first exchange request at the clk_dl edge %0d after rst_dl_n, expected 8 or 9",
+                       sent - dl_port_high_dc));
+      end
+    end else if (dl_core_high_dc > dl_port_high_dc + 16) begin
+      if (sent - dl_core_high_dc < 6 || sent - dl_core_high_dc > 8) begin
+        fail($sformatf("die link: first exchange request at the clk_dl edge %0d after rst_core_n, expected 6 to 8",
+                       sent - dl_core_high_dc));
+      end
+    end
+  endfunction
+
   // checks of every flit from this side, before any injected error
   function automatic void dut_flit_check(input logic [63:0] flit);
     logic [2:0] kind;
@@ -566,6 +589,7 @@
 
     case (kind)
       KIND_REQUEST: begin
+        if (!dut_request_seen) request_timing_check();
         if (dut_request_seen && waiting && (dc - dut_last_request_dc < 254 || dc - dut_last_request_dc > 258)) begin
           fail($sformatf("die link: exchange requests %0d cycles apart", dc - dut_last_request_dc));
         end
@@ -638,6 +662,13 @@
     dut_last_flit_dc = dc;
     if (kind != KIND_REQUEST && dc - m_copy_dc >= 2) m_resend_owed = 1'b0;
   endfunction
+
+  always @(posedge clk_dl) begin
+    if (rst_dl_n !== 1'b1) dl_port_high_dc = -1;
+    else if (dl_port_high_dc < 0) dl_port_high_dc = dc;
+    if (rst_core_n !== 1'b1) dl_core_high_dc = -1;
+    else if (dl_core_high_dc < 0) dl_core_high_dc = dc;
+  end
 
   // one clk_dl cycle of the partner
   always @(posedge clk_dl) begin
