@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R11 come from that review and were fixed in the plan. A second review of the fixed plan, by the same method, gave S1 to S6. Their fixes changed the die link, the register clocking, the reset rules and the writeback numbers, and are part of the interface specification. No requirement was eased. T1 was found in the RTL when the Python reference model first judged the benches' port traces, P1 in the first whole sign-off run of the quad, P2 in flat timing of the signed-off quad, and P3 when flat timing first judged the quad's port paths.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R11 come from that review and were fixed in the plan. A second review of the fixed plan, by the same method, gave S1 to S6. Their fixes changed the die link, the register clocking, the reset rules and the writeback numbers, and are part of the interface specification. No requirement was eased. T1 was found in the RTL when the Python reference model first judged the benches' port traces, T2 in the RTL of release 1.2 by a bench of the die link with flits corrupted, P1 in the first whole sign-off run of the quad, P2 in flat timing of the signed-off quad, and P3 when flat timing first judged the quad's port paths.
 
 The last column names the test or run that covers each case. Slice and quad tests are runs of the slice and quad testbenches (``+test=NAME``), and the models are the Murphi models run by ``make model``.
 
@@ -124,6 +124,11 @@ The last column names the test or run that covers each case. Slice and quad test
      - serious
      - The read sequencer takes pending entries in turn from the one after the last read. A timeout waits for the entry's reads, so the status is judged on the vector. A granted entry drops the reads it has not started, which frees the read port for tokens.
      - quad ``test=workload``, ``make reference``
+   * - T2
+     - Die link with the partner corrupting 10% of this quad's flits. The partner has token n-1 and sends one negative acknowledgement naming n, this quad's next new number, which the transmitter takes in the cycle in which it reads n for its first sending. The transmitter took it as a jump to n, so n left twice and ``LINK_REPLAYS`` did not count the resend. The same jump at the replay timer's expiry put the timer replay off by 256 cycles, and during a timer replay it cut the replay short.
+     - minor
+     - A negative acknowledgement moves the send pointer only for a number already sent and not already being replayed from, and that is exactly what is counted and what restarts the timer. The die-link Murphi model had the same jump and now moves nothing too.
+     - quad ``test=dl_nak_next_new``, the quad's sign-off fault ``dl_nak_next_new``, ``make model``
    * - P1
      - Sign-off's drop analysis of the routed quad (run 010), fed from the 40 um bump array with one point a bump. The rail of the row beside the slices' north edges lay on the edge of the slices' 1.08 um halo, where the top's M5 straps stopped, so that row was fed only from its ends and dropped 92.7 mV (13.2%) at the elbow. Elsewhere the 1.6 um M8 and M9 straps at 21.6 um left 20 to 40 mV against 13.3 mV.
      - serious

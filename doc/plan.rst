@@ -615,7 +615,7 @@ The spares are placed FIRM, so no later placement, repair, clock tree or fill mo
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 changes two register behaviours of the quad after release 1.1 was handed off: a write to a read-only register answers SLVERR, and ``ACQUIRE_TIMEOUTS`` holds at 0xFFFF (interface specification, section Registers). It is made as a metal-only change of release 1.1's routed quad, with the slice unchanged. ``rtl/``, ``tb/``, ``model/``, the constraints and the flow's stages stay as release 1.1 has them, so ``make`` rebuilds release 1.1's databases exactly. The changes of the sources are patches in ``eco/rae_quad/``, which ``eco/apply.py`` applies in order to a copy of the sources under ``build/eco/rae_quad/src`` and for which it writes a design file that names the copy.
+Release 1.2 (commit 07be87e) changes two register behaviours of the quad after release 1.1 was handed off: a write to a read-only register answers SLVERR, and ``ACQUIRE_TIMEOUTS`` holds at 0xFFFF (interface specification, section Registers). It is made as a metal-only change of release 1.1's routed quad, with the slice unchanged. At that commit ``rtl/``, ``tb/``, ``model/``, the constraints and the flow's stages stay as release 1.1 has them, so ``make`` rebuilds release 1.1's databases exactly. The sources of later commits carry both changes, and their quad is laid out from its RTL, so the patches, the change file, their make rules (``eco/eco.mk``) and ``signoff/rae_quad_eco.toml`` run only at commit 07be87e. The changes of the sources are patches in ``eco/rae_quad/``, which ``eco/apply.py`` applies in order to a copy of the sources under ``build/eco/rae_quad/src`` and for which it writes a design file that names the copy.
 
 .. list-table::
    :header-rows: 1
