@@ -3,12 +3,12 @@ Integration notes
 
 ``rae_quad`` is the release-acquire ordering engine of one L2 quad, delivered as a hard macro for ASAP7. The chip holds sixteen of them, eight on each die. Each contains four placed copies of the hardened slice engine ``rae_slice``, one for each L2 slice of the quad, and the top's logic with its two register files. Behaviour at the ports and registers is specified in the interface specification, and structure and budgets in the design plan.
 
-Figures come from run 042, ``make signoff`` from a clean checkout of commit ccb1447, which signed off both levels for release 1.1 and whose layouts are the ones handed off, unless a figure names another run (``runs/runs.rst``). Release 1.0's figures came from run 028 (commit 7d803aa) and are in that commit's notes. Figures that rest on the macros' typical-only views are estimates.
+Figures come from run 050, whose ``make signoff`` of commit 832fe46 gave SIGNOFF PASS at both levels and whose layouts are the ones handed off, unless a figure names another run (``runs/runs.rst``). Its slice is release 1.1's, rebuilt with every recorded figure equal to run 042's. Release 1.0's figures came from run 028 (commit 7d803aa) and release 1.1's from run 042 (commit ccb1447), and each is in its commit's notes. Figures that rest on the macros' typical-only views are estimates.
 
-Release 1.2
------------
+Changes since release 1.1
+-------------------------
 
-Release 1.2 is release 1.1's routed quad with a metal-only change made from its spare cells (plan, section ECOs and spare cells). Its outline, pins, power grid, placement, clock tree, scan chains, port budgets and every layer under M1 are release 1.1's, and so is the slice. Two register behaviours change at the AXI4-Lite port (interface specification, section Registers).
+The quad is laid out from RTL that behaves differently from release 1.1 in three cases, beside release 1.1's slice, whose sources and layout are unchanged. Release 1.2 (commit 07be87e) made the first two as a metal-only change of release 1.1's routed quad. The current quad carries all three in its RTL and was laid out again from it in run 050.
 
 .. list-table::
    :header-rows: 1
@@ -16,14 +16,21 @@ Release 1.2 is release 1.1's routed quad with a metal-only change made from its 
    * - case
      - release 1.1
      - release 1.2
+     - current
    * - write to ``QUAD_ID``, ``LINK_STATUS``, ``LINK_CRC_ERRORS``, ``LINK_REPLAYS`` or ``ACQUIRE_TIMEOUTS``, any ``wstrb``
      - ``axi_bresp`` OKAY (``2'b00``), no change
      - ``axi_bresp`` SLVERR (``2'b10``), no change
+     - as release 1.2
    * - timeout grant with ``ACQUIRE_TIMEOUTS`` at 0xFFFF
      - the count wraps to 0
      - the count holds at 0xFFFF until a core reset
+     - as release 1.2
+   * - negative acknowledgement from the partner that names this quad's next new token number
+     - the send pointer jumps to it, so a token can leave twice with one replay missing from ``LINK_REPLAYS``, a timer replay can come 256 cycles late, and a running replay can end early
+     - as release 1.1
+     - nothing moves and nothing is counted (interface specification, section Die link)
 
-No other port behaves differently. Software that wrote read-only registers and expected OKAY must accept SLVERR. The change adds no cell and moves none, and its sign-off in run 045 (record 015) and in release 1.2's clean run 046 (record 016) read setup +12.4 ps at SS and hold +12.0 ps at FF, with flat timing, the views check and the SDC check at release 1.1's figures, so every budget and figure below holds for release 1.2 as well. The scan chains, their ports and their order are release 1.1's (``make check-scan-same``, run 049). The views of release 1.2 are written by ``make signoff`` into ``build/release_1_2/handoff/``: ``rae_quad/`` holds the changed quad's GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, and ``rae_slice/`` links to release 1.1's slice views.
+No other port behaves differently. Software that wrote read-only registers and expected OKAY must accept SLVERR. A partner quad of release 1.1 or 1.2 works with the current one, because a token that arrives twice is dropped as a copy. The outline, pins, port budgets, power grid and scan chains' ports and lengths are release 1.1's. Placement, clock tree, spare cells and routing are new, and the figures in these notes are run 050's.
 
 Outline and orientation
 -----------------------
@@ -111,7 +118,7 @@ A chip team reads ``rae_quad.sdc`` for the functional mode and ``rae_quad_shift.
 
 The Liberty views carry the block's on-chip variation in their check arcs (5% on cells and nets and 10% on the typical-only register files and SRAMs), because they are written from copies of the kit's libraries and of the SPEF that hold the derates (plan, section Clocks). Their clock-to-output arcs are nominal, so that the chip's own derate applies to them as to any cell. A clock-to-output arc holds the latest path to its output, so the chip must derate the block's early delays by 0.90, not 0.95, for hold out of the block. Each file's header states this by port group.
 
-The views' check arcs are scalar: ``write_timing_model`` writes one setup and one hold value for each input, taken with a sharp edge at the pin. A slower edge makes the setup arcs optimistic where the pin's first cell slows with it. At the slice's ``rel_stream[1]`` a 198 ps edge read 45 ps optimistic against flat timing, and at ``rel_epoch[9]``, behind a port buffer's 59 ps edge, the views read 24.5 ps optimistic, 19.5 ps with the 5 ps of setup uncertainty that the quad adds (record 013). Each ``rae_quad`` input drives one port buffer, so its arcs depend less on the edge; how much at the chip's edges was not measured. The quad itself is held to flat timing across the slices' edges (``make check-flat-timing``).
+The views' check arcs are scalar: ``write_timing_model`` writes one setup and one hold value for each input, taken with a sharp edge at the pin. A slower edge makes the setup arcs optimistic where the pin's first cell slows with it. At the slice's ``rel_stream[1]`` a 198 ps edge read 45 ps optimistic against flat timing, and at ``rel_epoch[9]``, behind a port buffer's 59 ps edge, the views read 24.5 ps optimistic, 19.5 ps with the 5 ps of setup uncertainty that the quad adds (record 013). Each ``rae_quad`` input drives one port buffer, so its arcs depend less on the edge; how much at the chip's edges was not measured. The quad itself is held to flat timing across the slices' edges (``make check-flat-timing``). In run 050 the quad's own analysis through the slices' views reads setup into ``u_slice2`` 6.8 ps optimistic against flat timing (+27.7 against +20.9 ps, from ``sl2_wn_sectors[0]``), over the 5 ps that ``make check-views`` allows, because the slice's first stages on that path have slow edges. Flat timing passes the path, and the quad's own views, which the chip reads, stay within 5 ps at every port group.
 
 .. code-block:: tcl
 
@@ -214,7 +221,7 @@ The IR-drop figures assume supply bumps on a 40 um pitch from (20, 20), VDD wher
      - 2.5%
      - 042
 
-The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In release 1.1 (run 042) the worst point of both nets lies at the token vector's register file (x 182.4, y 158.1 um), 10.2 mV on VDD and 8.2 mV on VSS, as in run 032, as ``runs/regions.py`` finds it in sign-off's voltage maps. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
+The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In run 050 the worst point of both nets lies at the token vector's register file (x 182.4, y 158.1 um), 10.2 mV on VDD and 8.2 mV on VSS, as in runs 032 and 042, as ``runs/regions.py`` finds it in sign-off's voltage maps. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
 
 Clocks
 ------
@@ -230,20 +237,20 @@ Clocks
    * - ``clk_core``
      - notch west edge, M4, y 103.068, at the inner corner
      - 1,250 ps
-     - 567 / 415 / 329 ps
-     - 37 ps
+     - 565 / 413 / 327 ps
+     - 48 ps
    * - ``clk_axi``
      - south edge, AXI4-Lite channel, M3, x 136.557
      - 2,500 ps
      - 143 / 103 / 81 ps
-     - 9 ps
+     - 8 ps
    * - ``clk_dl``
      - notch south edge, M5, x 216.684
      - 1,111 ps
-     - 197 / 142 / 111 ps
-     - 15 ps
+     - 201 / 144 / 113 ps
+     - 9 ps
 
-The arrivals and skews are those of run 042's sign-off report (the port register skew limits are 62.5, 125 and 55.6 ps). Over all registers of the top the skew is 79 ps and the worst clock-pin transition 36 ps at TT (at ``u_die_link.u_rx.crc_failed_reg``, limit 60 ps). Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 300 ps at SS.
+The arrivals and skews are those of run 050's sign-off report (the port register skew limits are 62.5, 125 and 55.6 ps). Over all registers of the top the skew is 92 ps and the worst clock-pin transition 30 ps at TT (at ``u_die_link.u_rx_fifo.entries[252]_reg``, limit 60 ps). Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 300 ps at SS.
 
 ``clk_axi`` is ``clk_core`` divided by 2 outside the block. The constraints define it as a clock generated from the ``clk_core`` port, divided by 2 with no shift or inversion, so each rising edge of ``clk_axi`` at its port coincides with every second rising edge of ``clk_core`` at its port. The chip's divider should keep that phase at the block's pins. Every path between the two clocks passes a synchronizer and is bounded by ``set_max_delay 1250 -ignore_clock_latency`` without a hold check, so a phase error of the divider moves no path inside the block. It moves only the chip's own AXI4-Lite paths. ``clk_dl`` is asynchronous to both.
 
@@ -432,7 +439,7 @@ Scan
      - 766
      - as sent
 
-Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 042, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 042's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
+Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 050, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 050's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
 
 Spare cells
 -----------
@@ -457,8 +464,8 @@ The groups are placed on a fine pitch in the channels between blocks, macros and
    * - ``rae_quad``
      - 29
      - 290
-     - 1.48%
-     - 27.6 um
+     - 1.49%
+     - 25.9 um
 
 A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the ``clk_core`` tree, and its reset is built from the group's ``nor2`` or ``aoi21``, as the function's registers are reset synchronously.
 
@@ -475,16 +482,16 @@ Estimates from the typical-only macro views
      - run
    * - timing of the slice's paths through its arrays (the array pipeline's decision and data paths)
      - within the slice's +18.3 ps setup at SS and +12.1 ps hold at FF
-     - 042
+     - 050
    * - timing of the quad's paths through the token vector and the replay buffer
-     - within the quad's +12.4 ps setup at SS and +12.0 ps hold at FF
-     - 042
+     - within the quad's +20.1 ps setup at SS and +12.3 ps hold at FF
+     - 050
    * - slice power at the typical corner, workload
      - 25.5 mW, 21.2 mW of it in the arrays
-     - 042
+     - 050
    * - quad power at the typical corner, workload
-     - 120.2 mW, 115.1 mW of it in the slices and register files
-     - 042
+     - 120.0 mW, 115.1 mW of it in the slices and register files
+     - 050
    * - static IR drop, from 3 mW for each ``fakeram_256x64`` and 2 mW for each register file
      - 1.45% VDD, 1.17% VSS in the top, 0.41% in the slice
      - 042

@@ -8,7 +8,7 @@ The target is ASAP7 at 800 MHz in the slow corner (SS, 0.63 V, 100 C), with hold
 Levels and instances
 --------------------
 
-The slice engine is hardened once and placed four times. The top reads it as a hard block through its LEF and Liberty views and never flattens it. The requirements estimate 28,000 cells for each slice engine and 18,000 for the top's own logic, about 130,000 placed cells in all. Measured in the run of release 1.1 (run 042, commit ccb1447), the levels hold 109,829 placed cells, 1,410 of them spares, and 18 macros; release 1.0 (run 028, commit 7d803aa) held 108,743.
+The slice engine is hardened once and placed four times. The top reads it as a hard block through its LEF and Liberty views and never flattens it. The requirements estimate 28,000 cells for each slice engine and 18,000 for the top's own logic, about 130,000 placed cells in all. Measured in run 050 (commit 832fe46), the levels hold 109,879 placed cells, 1,410 of them spares, and 18 macros; release 1.0 (run 028, commit 7d803aa) held 108,743.
 
 .. list-table::
    :header-rows: 1
@@ -22,23 +22,23 @@ The slice engine is hardened once and placed four times. The top reads it as a h
    * - ``rae_slice``
      - ``u_slice0`` to ``u_slice3`` in ``rae_quad``
      - 28,000 each
-     - 18,745 each (run 042)
-     - 21,458 each (run 042)
+     - 18,745 each (runs 042 and 050)
+     - 21,458 each (runs 042 and 050)
      - 4 x ``fakeram_256x64`` each
    * - ``rae_quad``
      - top
      - 18,000 of its own
-     - 19,019 (run 042)
-     - 23,997 (run 042)
+     - 18,950 (run 050)
+     - 24,047 (run 050)
      - 1 x ``fakeregfile_64x64``, 1 x ``fakeregfile_128x64``
    * - both
      -
      - 130,000
-     - 93,999
-     - 109,829
+     - 93,930
+     - 109,879
      - 18
 
-Placed cells are the standard cells of the routed layout, with the clock tree, hold and repair buffers and without taps and fill. The slice engine is synthesized at ``RELEASE_SLOTS`` 32, the top of its allowed range of 8 to 32, and run 001 gave 9,683, 12,765 and 18,749 cells at 8, 16 and 32 slots (the four macros included). No value in the range reaches the estimate. The logic is what the function needs, so no logic was added to make up the difference and no function was cut. The top's own logic synthesizes to 19,019 cells, 6% over its estimate. Sign-off's size check counts logic cells without buffers and ties, 17,273 for the slice and 17,753 for the top in run 042 (release 1.1), 86,845 with the four slices. The placed cells include the spare cells, 280 in each slice and 290 in the top. Release 1.0 (run 028) placed 21,214 cells in each slice and 23,887 in the top, without spares.
+Placed cells are the standard cells of the routed layout, with the clock tree, hold and repair buffers and without taps and fill. The slice engine is synthesized at ``RELEASE_SLOTS`` 32, the top of its allowed range of 8 to 32, and run 001 gave 9,683, 12,765 and 18,749 cells at 8, 16 and 32 slots (the four macros included). No value in the range reaches the estimate. The logic is what the function needs, so no logic was added to make up the difference and no function was cut. The top's own logic synthesizes to 18,950 cells, 5% over its estimate. Sign-off's size check counts logic cells without buffers and ties, 17,273 for the slice and 17,677 for the top in run 050, 86,769 with the four slices. The placed cells include the spare cells, 280 in each slice and 290 in the top. Release 1.0 (run 028) placed 21,214 cells in each slice and 23,887 in the top, without spares.
 
 Clocks
 ------
@@ -335,7 +335,7 @@ The slice is a rectangle 1.5 times as wide as it is tall, at 52% utilization of 
    * - routed, runs 009 and 028 (release 1.0)
      - 21,214 cells, 3,076.5 um2
      - with the macros 5,885 um2, 53.9% of the core as sign-off counts it
-   * - routed, run 042 (release 1.1)
+   * - routed, runs 042 and 050 (release 1.1 and current)
      - 21,458 cells, 3,105.7 um2, 280 of them spares
      - 54.1% of the core as sign-off counts it, 53.7% as the targets check counts cells and macros
 
@@ -416,7 +416,7 @@ The top is an L around the die's L2 crossbar switch, which occupies the notch at
 
 The width is three slices (3 x 131.328 um), the 12 um AXI4-Lite channel and the 5.184 um that the slices keep from each outer edge for port buffers, which gives 416.352 um. The mirrored slices stand 0.024 um further west to keep their M5 pins on the tracks, so the channel is 11.976 um wide and the east margin 5.208 um. ``u_slice1`` and ``u_slice2`` abut, and their own 1.08 um core margins separate their cells. The height is two slices (2 x 87.48 um), the 9.99 um channel between the rows and two margins of 5.13 um, which gives 195.21 um. The margins and the channel are 5 and 10 um taken to the 0.432 um grid in x and to whole rows of 0.27 um in y. The die is 81,276.1 um2, of which the notch takes 199.92 x 92.61 um and the L keeps 62,761.5 um2. The channel between the rows carries the horizontal top wiring across the L (about 60 nets, among them the token ports of ``u_slice0`` to ``u_slice2`` and their clock, reset and scan branches) on 208 M4 and 156 M6 tracks, and holds the far slice's token repeater beside ``u_slice2``'s token pins. Every plain channel is at most 12 um wide.
 
-The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In release 1.0 (run 028) the top has 23,887 placed cells with 3,840.8 um2, and sign-off counts 63.1% of the core rows used, slices included. Release 1.1 (run 042) places 23,997 cells with 3,857.0 um2, 290 of them spares. The elbow holds 18,080 of them with 2,988.0 um2, which with the register files fills 47.3% of its 7,401 um2, and the rest stand in the channel between the rows (4,003 cells), the AXI4-Lite channel (1,272) and the outer margins (642), as ``runs/regions.py`` counts them by the centre of each cell. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
+The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In release 1.0 (run 028) the top has 23,887 placed cells with 3,840.8 um2, and sign-off counts 63.1% of the core rows used, slices included. The current quad (run 050) places 24,047 cells with 3,859.5 um2, 290 of them spares (release 1.1's had 23,997). The elbow holds 18,086 of them with 2,984.5 um2, which with the register files fills 47.3% of its 7,401 um2, and the rest stand in the channel between the rows (4,081 cells), the AXI4-Lite channel (1,280) and the outer margins (600), as ``runs/regions.py`` counts them by the centre of each cell. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
 
 Slices ``u_slice0`` to ``u_slice2`` have their slice ports on the south (die) edge and ``u_slice3`` (MX) on the north edge. The token ports of all four slices face the channel between the rows. The token ports of the top are on the notch's west edge and the die-link ports on its south edge next to the elbow. Top signals use M1 to M7, and only the channels carry horizontal top wiring across the L.
 
@@ -608,7 +608,7 @@ The groups are placed in three passes over the free spans of the rows, which the
      - 15 um
      - 30 um
 
-In release 1.1 (run 042) the stage placed 28 groups in the slice (8 in the channels, 18 on the grid, 2 for reach) and 29 in the quad (23 in the channels and the elbow, 6 on the grid). That is 280 cells in the slice, 1.48% of its standard cells, with every register within 14.4 um of a group, and 290 cells in the quad, 1.48%, within 27.6 um. Run 032 placed the same groups, with every register of the quad within 26.3 um. The cells that the groups overlap move aside by at most 0.8 um in the slice and 1.0 um in the quad.
+In release 1.1 (run 042) the stage placed 28 groups in the slice (8 in the channels, 18 on the grid, 2 for reach) and 29 in the quad (23 in the channels and the elbow, 6 on the grid). That is 280 cells in the slice, 1.48% of its standard cells, with every register within 14.4 um of a group, and 290 cells in the quad, 1.48%, within 27.6 um. Run 032 placed the same groups, with every register of the quad within 26.3 um. The quad laid out from the current RTL (run 050) has 29 groups too (23 in the channels and the elbow, 6 on the grid), 290 cells, 1.49% of its standard cells, with every register within 25.9 um, and its slices are release 1.1's. The cells that the groups overlap move aside by at most 0.8 um in the slice and 1.0 um in the quad.
 
 The spares are placed FIRM, so no later placement, repair, clock tree or fill moves them. The logic spares, the tie cells and the tie nets are marked dont_touch, so no repair sizes or removes them. The flops are left without that mark because the tree builder stops on a dont_touch flop, and with their inputs tied and their output open no repair has a reason to touch them. Scan chains are stitched at global placement, before the spares exist, so no spare is in a chain.
 

@@ -514,6 +514,26 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      -
      -
      - ``check-scan-same`` PASS (14,415 sinks), ``eco-cross-net`` 3 of 3 cases as expected, ``eco-taps`` 21 nets and 2 pins (record 016)
+   * - 050
+     - 8da41aa (slice), b4a5646 (quad and its ``--record`` sign-off), 832fe46 (``make signoff``)
+     - both levels, the quad laid out from RTL with the die link's mend and release 1.2's register changes
+     - GDS, sign-off, hand-offs, own checks and scan shift
+     - slice +18.3, quad +20.1 (signoff); quad flat timing +27 between registers, +16 on the ports into the slices
+     - 0
+     - slice +12.1, quad +12.0 (signoff, SS; +12.3 at FF)
+     - 0
+     - 0 router violations at both levels, DRC clean; the quad routed on the route stage's first path
+     - SIGNOFF PASS 28 and 30 (record compared), slice figures equal to run 042's; every own check PASS but the view check (setup into ``u_slice2`` 6.8 ps optimistic through the slice's view, +20.9 ps flat); both scan shift simulations PASS (record 017)
+   * - 051
+     - 832fe46
+     - ``rae_slice``, ``rae_quad``; ``signoff run --release`` on run 050's build
+     - release sign-off
+     - +20.1 (quad)
+     - 0
+     - +12.0
+     -
+     - 0
+     - SIGNOFF PASS with the lock compared: the slice 29 checks, the quad 31 (record 017)
 
 Records
 -------
@@ -534,3 +554,4 @@ Records
 * :doc:`014-release-1-1` gives the clean run of ccb1447, which passed sign-off, ``--record`` and ``--release`` at both levels with every own check and both scan shift simulations, and release 1.1 (runs 042 and 043).
 * :doc:`015-release-1-2` gives release 1.1 rebuilt exactly on a newly installed machine and release 1.2's metal-only change of the quad, its patched sources, the mapping onto spare cells, its sign-off and each release's bench on the other's netlists (runs 044 to 047).
 * :doc:`016-release-1-2` gives release 1.2's clean run of dddf3b5, the release runs of sign-off on its build, the scan path check and the cross benches on its netlists, and release 1.2 (runs 046, 048 and 049).
+* :doc:`017-die-link-nak` gives the die link's negative acknowledgement of the next new number, its mend, bench run and faults, the mutants that the new checks catch, the quad laid out from its RTL with its sign-off and the view check's miss, and the release runs on its build (runs 050 and 051).
