@@ -57,7 +57,7 @@ The first mutant check of the new sources left survivors 12, 18, 23, 24 (of 30) 
 
 Survivors 18, 12 and 90 remain. 18 clocks one join entry from an inverted clock, so that it loads the same stable epoch half a cycle early, which nothing at the ports can tell from what the specification allows. 12 and 90 stick one bit of the writeback tracker's find-first tree, for numbers 22 and 23 of one slice and 102 and 103 of another. Each shows only as a late token when such a number stays the oldest unacknowledged past the end of a walk, which no short run reaches.
 
-The bench's run time with all eleven runs was 41 to 49 s with the machine loaded, against the 40 s that sign-off asks for, most of it in ``timeout_saturation``. With ``+seed`` other than the default, the workload run fails in 15 of 48 seeds on a timeout grant offered 9 to 35 cycles after every quad reached the acquire, on the bench before these checks as well. Sign-off runs the default seed. The cause was not traced.
+The bench's run time with all eleven runs was 41 to 52 s with the machine loaded (51.8 s in run 050's sign-off), against the 40 s that sign-off asks for, most of it in ``timeout_saturation``. With ``+seed`` other than the default, the workload run fails in 15 of 48 seeds on a timeout grant offered 9 to 35 cycles after every quad reached the acquire, on the bench before these checks as well. Sign-off runs the default seed. The cause was not traced.
 
 The first exchange request
 --------------------------
@@ -144,7 +144,7 @@ The view check's miss
 
 ``make check-views`` holds the quad's analysis through the slices' views to flat timing, and fails where the views read more than 5 ps optimistic. In run 050 one group misses: setup into ``u_slice2`` at SS reads +27.7 ps through the view and +20.9 ps flat, on the path from ``sl2_wn_sectors[0]``. In flat timing that path passes two of the top's hold buffers (``HB1xp67``, about 30 ps each) and then, inside the slice, stages with 158 ps and 124 ps edges (a ``NAND3x1`` and an ``AND2x2`` that drives a buffered net of 20 fF) before ``u_release_table.work[0][50]_reg/D``. The view's setup arc at ``wn_sectors[0]`` is one number, taken with a sharp edge, and the 5 ps of setup uncertainty that the quad adds at the slices' clock pins covers slow first stages only up to that amount. In run 042 the same group read 4.5 ps optimistic, within the limit. It is the view limit that the README lists, met on a path that release 1.1's layout did not stress.
 
-The path has +20.9 ps in flat timing, and the quad's own views, which the chip reads, stay within 5 ps at every port group. The miss stands in ``signoff/pending`` under ``check-views``. Mending it needs a larger setup adder at the slices' pins in the quad's constraints, or a change of the layout around that input, and this round of work changes neither.
+The path has +20.9 ps in flat timing, and the quad's own views, which the chip reads, stay within 5 ps at every port group. The miss stands in ``signoff/pending`` under ``check-views``. Mending it needs a larger setup adder at the slices' pins in the quad's constraints, or a change of the layout around that input, and neither changed with the die link's mend.
 
 .. list-table::
    :header-rows: 1

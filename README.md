@@ -61,7 +61,7 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- The view check misses at one group of run 050's quad: setup into `u_slice2` reads +27.7 ps in the quad's analysis through the slice's view and +20.9 ps flat, 6.8 ps optimistic against the 5 ps allowed (`signoff/pending`). The path runs from `sl2_wn_sectors[0]` through two of the top's hold buffers into stages of the slice with 124 to 158 ps edges, which the view's scalar setup arc leaves out and the 5 ps that the quad adds at the slices' clock pins does not cover here. Flat timing passes it, and the quad's own views stay within 5 ps at every port group. Mending it changes the quad's constraints or layout, which this round of work did not (record 017).
+- The view check misses at one group of run 050's quad: setup into `u_slice2` reads +27.7 ps in the quad's analysis through the slice's view and +20.9 ps flat, 6.8 ps optimistic against the 5 ps allowed (`signoff/pending`). The path runs from `sl2_wn_sectors[0]` through two of the top's hold buffers into stages of the slice with 124 to 158 ps edges, which the view's scalar setup arc leaves out and the 5 ps that the quad adds at the slices' clock pins does not cover here. Flat timing passes it, and the quad's own views stay within 5 ps at every port group. Mending it changes the quad's constraints or layout, and neither changed with the die link's mend (record 017).
 - Run 050 is not a clean run of one commit: its build began empty at 8da41aa, whose slice stage inputs are those of 832fe46, and its quad was built at b4a5646, whose stage inputs are those of 832fe46. The layout of the current design has not been declared a release.
 - The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads optimistic where the slice's first stage is slow. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 16 ps pessimistic at some port groups (record 011 gives the causes).
 - The views' check arcs are scalar, taken with a sharp edge at each pin, and a slower edge makes a setup arc optimistic (45 ps at a 198 ps edge in run 039). The quad's own port buffers drive some slice pins with slow edges. The view check shows setup at every slice input without judging it: in run 050, 66 of 203 inputs read more than 5 ps optimistic at SS, up to 19.5 ps at `u_slice3/rel_epoch[9]`, where setup has over 200 ps of slack. Flat timing judges every path at its real edge. Each view's header and the integration notes state this. It is left as it is, because mending it changes the flow.
@@ -69,7 +69,7 @@ Open and weaknesses:
 - The metal-only ECO stage's slice configuration has only its trial on run 032's slice (record 011). `signoff/rae_quad_eco.toml` is release 1.2's, so a metal-only change of the current quad needs a configuration of its own.
 - Survivors 12, 18 and 90 of the quad's mutants: a find-first bit of a slice's writeback tracker stuck for two writeback numbers, which shows only as a late token when such a number stays the oldest past the end of a walk, and one join entry's gate clock inverted, which nothing at the ports can tell from what the specification allows (record 017).
 - With `+seed` other than the default, the quad's workload run fails in about a third of seeds on a timeout grant offered 9 to 35 cycles after every quad reached the acquire. Sign-off runs the default seed, and the cause, in the bench's rule or in the design, was not traced.
-- The quad's bench runs took 41 to 49 s together with the machine loaded, against the 40 s that sign-off asks for, most of it in `timeout_saturation`, which stays in the bench so that gatesim and the mutants run it.
+- The quad's bench runs took 41 to 52 s together with the machine loaded, against the 40 s that sign-off asks for, most of it in `timeout_saturation`, which stays in the bench so that gatesim and the mutants run it.
 - Not traced: why the resizer passes the long scan-enable net (record 009), why the router reads its own finished routing as violations, and why `repair_timing -hold` leaves the port paths into `u_slice2` (RSZ-0064) even when it judges them on the right register; the ECO stage's fallback hold buffers stand in for it.
 - The slice's ECO stage stops once in every clean run on DRT-1231 at `slot_epoch[197]_reg/SE` and routes again, which costs about 20 minutes.
 - OpenROAD's incremental global routing took an edge's usage below zero while the resizer repaired release 1.1's quad (GRT-0228 at the same edge in runs 036, 039 and 042). The route stage works round it with its second path. The quad of run 050 routed on the first path.
