@@ -533,7 +533,7 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - +12.0
      -
      - 0
-     - SIGNOFF PASS with the lock compared: the slice 29 checks, the quad 31 (record 017)
+     - SIGNOFF PASS with the lock compared: the slice 29 checks, the quad 31; the slice again at 9117119, with the view check's row in ``signoff/pending``: PASS, 29 checks (record 017)
 
 Records
 -------

@@ -12,8 +12,8 @@ The picture shows the routed quad top of run 050 (made by `make picture LEVEL=ra
 
 - Run 050 began from a fresh clone of 8da41aa (release 1.2's code) into an empty build folder and built the slice there. The clone was then moved to b4a5646, the first commit whose sources carry the mend and release 1.2's changes, for the quad's flow and its `--record` sign-off, and then to 832fe46 for `make signoff`. Every stage input of the slice is the same at all three commits, and every stage input of the quad is the same at b4a5646 and 832fe46, so make reran no flow stage under `make signoff`. No stamp was set by hand and nothing was merged in. The slice and quad took 1 h 32 min and 35 min to GDS.
 - `make signoff` of 832fe46 (run 050, 04:58 to 06:18 UTC, exit status 2 from the view check): SIGNOFF PASS at both levels with `signoff/pending` empty, the slice with 28 checks and every recorded figure equal to run 042's, the quad with 30 checks, record and three faults among them. Every own check passed but the view check (four-state simulation, targets, IR split, flat timing, clock pins, floorplan, bumps, LEF, hand-off SDC), and the scan shift simulations passed through both chains of the slice and all ten of the quad. The commits after 832fe46 change documents, excerpts and `signoff/pending` only.
-- `signoff run --release` (run 051, on run 050's build, from a clone of 832fe46 beside the locked limits): SIGNOFF PASS with the lock compared, the slice with 29 checks and the quad with 31. The later commits list the view check's miss in `signoff/pending`, which keeps the design open.
-- CI passed 9 of 9 steps on 832fe46 (1,610 s) and on 438cef7 (1,787 s), each in a fresh clone with an empty HOME and beside run 050.
+- `signoff run --release` (run 051, on run 050's build, from a clone of 832fe46 beside the locked limits): SIGNOFF PASS with the lock compared, the slice with 29 checks and the quad with 31. The later commits list the view check's miss in `signoff/pending`, which keeps the design open. Sign-off does not judge the project's own rows, and `--release` of the slice from a clone of 9117119, with the row listed, passed again with 29 checks.
+- CI passed 9 of 9 steps on 9117119 (1,936 s), 832fe46 (1,610 s) and 438cef7 (1,787 s), each in a fresh clone with an empty HOME and beside other runs, so over the 20 minutes that it aims at. The commits after 9117119 change documents only.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
