@@ -1,10 +1,22 @@
-# The model writer ignores set_timing_derate, so a level's view is written twice in its corner's session,
-# from the kit's libraries and from copies that hold the derates (flow/kit/ocv.py) read as -max and -min.
-# view_merge.py keeps the check arcs of the second model and the delay arcs of the first.
+# The model writer ignores set_timing_derate, so a level's view is written in its corner's session from the
+# kit's libraries and from copies that hold the derates (flow/kit/ocv.py) read as -max and -min.
+# view_merge.py keeps the check arcs of the derated models and the delay arcs of the nominal one.
+#
+# The writer's check arcs are scalars, taken at the edges set on the ports when it runs, and a setup arc
+# grows by about 0.3 ps for each ps of a slower edge at the data pin and shrinks as much for a slower edge
+# at the clock pin. So the derated model is written once more at each point of a grid of edges at the data
+# inputs and at the clock inputs, and view_merge.py makes each setup arc a table over the two edges, which
+# the reader looks up at the edges that it delivers. The hold arcs stay the scalars of the model written at
+# the level's own edges: the sharpest data edge and, at the slice, the slowest clock edge that the quad
+# delivers, which bounds them.
+
+# edges in ps, at the data inputs and at the clock inputs, at which the setup arcs are tabulated
+set setup_data_edges {0 20 40 80 160}
+set setup_clock_edges {0 20 40}
 
 # write_ocv_view VIEW SPEF WORK: writes VIEW for the loaded level and corner, with its work files in WORK
 proc write_ocv_view {view spef work} {
-  global design corner hard_blocks out
+  global design corner hard_blocks out setup_data_edges setup_clock_edges
   set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
   set kit_ocv $::env(KIT_OCV)
   file delete -force $work
@@ -29,6 +41,36 @@ proc write_ocv_view {view spef work} {
   read_spef -max $work/late.spef
   read_spef -min $work/early.spef
   write_timing_model -library_name ${design}_$corner -cell_name $design $work/derated.lib
+
+  # the clock inputs are the ports that clocks are defined on, the data inputs every other input
+  set clock_names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_names [get_full_name $source]
+    }
+  }
+  set clock_ports [get_ports [lsort -unique $clock_names]]
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_names} {
+      lappend data_ports $port
+    }
+  }
+  puts "write_ocv_view: setup arcs over [llength $setup_data_edges] edges at [llength $data_ports] data inputs\
+    and [llength $setup_clock_edges] at [llength $clock_ports] clock inputs"
+  set grid {}
+  foreach clock_edge $setup_clock_edges {
+    foreach data_edge $setup_data_edges {
+      set_input_transition $clock_edge $clock_ports
+      set_input_transition $data_edge $data_ports
+      set model $work/setup_${data_edge}_${clock_edge}.lib
+      write_timing_model -library_name ${design}_$corner -cell_name $design $model
+      lappend grid $data_edge $clock_edge $model
+    }
+  }
+  # the level's own edges again, as the session set them before (views.tcl)
+  set_input_transition [expr {[info exists ::clock_pin_transition] ? $::clock_pin_transition : 0}] $clock_ports
+  set_input_transition 0 $data_ports
   file delete $work/late.spef $work/early.spef
-  puts [exec $python flow/scripts/view_merge.py $work/nominal.lib $work/derated.lib $view]
+  puts [exec $python flow/scripts/view_merge.py $work/nominal.lib $work/derated.lib $view {*}$grid]
 }

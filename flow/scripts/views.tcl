@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 read_spef $out/final.spef
 
-# The model's clock arcs do not depend on the edge at the clock pin, so they are written for the edge that
-# the quad delivers there. The quad's own clock-pin check holds every slice to it.
+# The hold and delay arcs are written for the slowest edge at clk_core that the quad delivers, which its own
+# clock-pin check holds every slice to; the setup arcs are tables over that edge (ocv_views.tcl).
 set_input_transition $clock_pin_transition [get_ports clk_core]
 
 # the view's check arcs carry the slice's own on-chip variation, its delay arcs stay nominal (ocv_views.tcl)
