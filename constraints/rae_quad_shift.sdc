@@ -18,16 +18,16 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
-# The slices' views carry the slice's own on-chip variation in their check arcs, so the slices' clock pins
-# need only the clock's hold uncertainty (25 ps made up for views without it). Two parts stay out of the
-# views and are added here, as each view's header prescribes. A clock-to-output arc holds the latest path
-# to its output while the earliest can be 15 to 25 ps shorter, so the views' early delays take a 10%
-# derate. The setup arcs read up to 10 ps optimistic against flat timing at the slices' inputs (the clock
-# pin's edge and the pins' parasitics), so the pins take 5 ps more setup uncertainty. Flat timing, which
-# derates the slices' own cells, has no slice cells of this name.
+# The slices' views carry the slice's own on-chip variation in their check arcs, their setup arcs are
+# tables over the edges at the data pin and at clk_core, and their clock-to-output arcs tables over the edge
+# at clk_core and the load (flow/scripts/ocv_views.tcl), so the slices' clock pins take the clock's own
+# uncertainty. One part stays out of the views and is added here, as each view's header prescribes: a
+# clock-to-output arc holds the latest path to its output, which reads about 5% longer than the earliest,
+# so the views' early delays take a 10% derate.
+# Flat timing, which derates the slices' own cells, has no slice cells of this name.
 if {[llength [get_lib_cells -quiet */rae_slice]]} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */rae_slice]
-  set_clock_uncertainty -setup 43 [get_pins u_slice*/clk_core]
+  set_clock_uncertainty -setup 38 [get_pins u_slice*/clk_core]
   set_clock_uncertainty -hold 8 [get_pins u_slice*/clk_core]
 }
 
