@@ -534,6 +534,66 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      -
      - 0
      - SIGNOFF PASS with the lock compared: the slice 29 checks, the quad 31; the slice again at 9117119, with the view check's row in ``signoff/pending``: PASS, 29 checks (record 017)
+   * - 052
+     - e318d03 and trial scripts, on a copy of run 050's build
+     - ``rae_slice`` and ``rae_quad`` views, no new layout
+     - views and ``make check-views``' script
+     -
+     -
+     -
+     -
+     -
+     - setup arcs grow 0.07 to 0.40 ps a ps of data edge and shrink 0.25 to 0.28 ps a ps of clock edge (SS); with setup arcs as tables over both edges the check passed on run 050's layout (record 018)
+   * - 053
+     - e6a08f7, on a copy of run 050's build
+     - both levels, the slice's views rewritten, the quad laid out from synthesis
+     - GDS, sign-off, hand-offs, own checks and scan shift
+     - quad +16.0 (signoff); flat +19 between registers, +14 on the ports
+     - 0
+     - quad +9.4 SS, +5.8 FF
+     - 0
+     - 0 router violations, DRC clean
+     - SIGNOFF PASS 29 and 31 (lock compared); every own check PASS but the view check (hold out of ``u_slice2`` at SS 5.3 ps optimistic); both scan shift simulations PASS (record 018)
+   * - 054
+     - e6a08f7, fresh clone, empty build
+     - both levels from RTL
+     - GDS, sign-off, hand-offs, own checks and scan shift
+     - as run 053
+     - 0
+     - as run 053
+     - 0
+     - 0 router violations, DRC clean
+     - the same figures and the same view check miss as run 053 (record 018)
+   * - 055
+     - 8e29f55's scripts, on run 053's build
+     - ``rae_slice`` and ``rae_quad`` views, no new layout
+     - views and ``make check-views``' script
+     -
+     -
+     -
+     -
+     -
+     - with clock-to-output arcs as tables over the clock edge the check passed, worst +2.4 ps (record 018)
+   * - 056
+     - 8e29f55, on run 053's build
+     - both levels, the slice's views rewritten, the quad laid out from synthesis
+     - GDS, sign-off, hand-offs, own checks and scan shift
+     - slice +18.3, quad +23.6 (signoff); quad flat timing +27 between registers, +24 on the ports
+     - 0
+     - slice +12.1, quad +10.4 (signoff, FF; +15.9 at SS)
+     - 0
+     - 0 router violations at both levels, DRC clean; the quad routed on the route stage's first path
+     - SIGNOFF PASS 29 and 31 (lock compared); every own check PASS, the view check within +0.5 ps; both scan shift simulations PASS (record 018)
+   * - 058
+     - 8e29f55
+     - ``rae_quad``; ``signoff run --record`` on run 056's build
+     - record sign-off
+     - +23.6
+     - 0
+     - +10.4
+     -
+     - 0
+     - SIGNOFF PASS with the lock compared, 30 checks; 15 figures written to ``runs/signoff.csv`` (record 018)
 
 Records
 -------
@@ -555,3 +615,4 @@ Records
 * :doc:`015-release-1-2` gives release 1.1 rebuilt exactly on a newly installed machine and release 1.2's metal-only change of the quad, its patched sources, the mapping onto spare cells, its sign-off and each release's bench on the other's netlists (runs 044 to 047).
 * :doc:`016-release-1-2` gives release 1.2's clean run of dddf3b5, the release runs of sign-off on its build, the scan path check and the cross benches on its netlists, and release 1.2 (runs 046, 048 and 049).
 * :doc:`017-die-link-nak` gives the die link's negative acknowledgement of the next new number, its mend, bench run and faults, the mutants that the new checks catch, the quad laid out from its RTL with its sign-off and the view check's miss, and the release runs on its build (runs 050 and 051).
+* :doc:`018-view-tables` gives the timing views' setup and clock-to-output arcs as tables over the edges at the pins, which mend the view check's misses, and the quad laid out with them (runs 052 to 058).

@@ -1,19 +1,19 @@
 name,figure,value
 rae_quad,bench_grant_latency_cycles,7
 rae_quad,bench_token_cycles_per_update,1
-rae_quad,cell_area_um2,3859.5
+rae_quad,cell_area_um2,3839.79
 rae_quad,core_area_um2,79957.4
 rae_quad,die_area_um2,81276.1
 rae_quad,excepted_endpoints,2836
 rae_quad,exceptions,34
-rae_quad,hold_slack_ns,0.012031
+rae_quad,hold_slack_ns,0.010353
 rae_quad,max_delays_ns,12.361
 rae_quad,period_ns,1.25
-rae_quad,power_mw,120
-rae_quad,setup_slack_ns,0.020086
+rae_quad,power_mw,120.022
+rae_quad,setup_slack_ns,0.023646
 rae_quad,synth_cells,18950
 rae_quad,timed_endpoints,20852
-rae_quad,wire_length_um,141547
+rae_quad,wire_length_um,141476
 rae_quad_eco,bench_grant_latency_cycles,7
 rae_quad_eco,bench_token_cycles_per_update,1
 rae_quad_eco,cell_area_um2,3857.02
