@@ -3,12 +3,12 @@ Integration notes
 
 ``rae_quad`` is the release-acquire ordering engine of one L2 quad, delivered as a hard macro for ASAP7. The chip holds sixteen of them, eight on each die. Each contains four placed copies of the hardened slice engine ``rae_slice``, one for each L2 slice of the quad, and the top's logic with its two register files. Behaviour at the ports and registers is specified in the interface specification, and structure and budgets in the design plan.
 
-Figures come from run 050, whose ``make signoff`` of commit 832fe46 gave SIGNOFF PASS at both levels and whose layouts are the ones handed off, unless a figure names another run (``runs/runs.rst``). Its slice is release 1.1's, rebuilt with every recorded figure equal to run 042's. Release 1.0's figures came from run 028 (commit 7d803aa) and release 1.1's from run 042 (commit ccb1447), and each is in its commit's notes. Figures that rest on the macros' typical-only views are estimates.
+Figures come from run 056, whose ``make signoff`` of commit 8e29f55 gave SIGNOFF PASS at both levels and whose layouts are the ones handed off, unless a figure names another run (``runs/runs.rst``). Its slice is release 1.1's, rebuilt with every recorded figure equal to run 042's. Release 1.0's figures came from run 028 (commit 7d803aa) and release 1.1's from run 042 (commit ccb1447), and each is in its commit's notes. Figures that rest on the macros' typical-only views are estimates.
 
 Changes since release 1.1
 -------------------------
 
-The quad is laid out from RTL that behaves differently from release 1.1 in three cases, beside release 1.1's slice, whose sources and layout are unchanged. Release 1.2 (commit 07be87e) made the first two as a metal-only change of release 1.1's routed quad. The current quad carries all three in its RTL and was laid out again from it in run 050.
+The quad is laid out from RTL that behaves differently from release 1.1 in three cases, beside release 1.1's slice, whose sources and layout are unchanged. Release 1.2 (commit 07be87e) made the first two as a metal-only change of release 1.1's routed quad. The current quad carries all three in its RTL and was laid out again from it in run 056.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The quad is laid out from RTL that behaves differently from release 1.1 in three
      - as release 1.1
      - nothing moves and nothing is counted (interface specification, section Die link)
 
-No other port behaves differently. Software that wrote read-only registers and expected OKAY must accept SLVERR. A partner quad of release 1.1 or 1.2 works with the current one, because a token that arrives twice is dropped as a copy. The outline, pins, port budgets, power grid and scan chains' ports and lengths are release 1.1's. Placement, clock tree, spare cells and routing are new, and the figures in these notes are run 050's.
+No other port behaves differently. Software that wrote read-only registers and expected OKAY must accept SLVERR. A partner quad of release 1.1 or 1.2 works with the current one, because a token that arrives twice is dropped as a copy. The outline, pins, port budgets, power grid and scan chains' ports and lengths are release 1.1's. Placement, clock tree, spare cells and routing are new, and the figures in these notes are run 056's.
 
 Outline and orientation
 -----------------------
@@ -116,13 +116,13 @@ Views
 
 A chip team reads ``rae_quad.sdc`` for the functional mode and ``rae_quad_shift.sdc`` for scan shift. Each is plain SDC, written by ``write_sdc`` from the routed quad after the clock tree (``flow/scripts/handoff_sdc.tcl``), and it contains no ``source`` and no path. Every port budget names its clock, a ``-reference_pin`` register of the block and its value. Sign-off counts a budget from the register nearest the mean clock arrival at each corner, while one file serves every corner, so each clock's budgets count from the one register that lies nearest sign-off's at SS, TT and FF. The file's header states, as ``# reference offset`` lines, how far that register's early and late arrival lie from sign-off's at each corner. The file must be read in the block's own scope, with the kit's library names, with recovery and removal checks and gated-clock checks turned on, and with the kit's ASAP7 clock gates read without the ``when`` condition on their falling-only arc, as sign-off reads them. ``make check-sdc`` reads each file back in a plain OpenSTA session on the handed-off netlist, Liberty and SPEF and holds its worst setup and hold slack to sign-off's at SS and FF.
 
-The Liberty views carry the block's on-chip variation in their check arcs (5% on cells and nets and 10% on the typical-only register files and SRAMs), because they are written from copies of the kit's libraries and of the SPEF that hold the derates (plan, section Clocks). Their clock-to-output arcs are nominal, so that the chip's own derate applies to them as to any cell. A clock-to-output arc holds the latest path to its output, so the chip must derate the block's early delays by 0.90, not 0.95, for hold out of the block. Each file's header states this by port group.
-
-The views' check arcs are scalar: ``write_timing_model`` writes one setup and one hold value for each input, taken with a sharp edge at the pin. A slower edge makes the setup arcs optimistic where the pin's first cell slows with it. At the slice's ``rel_stream[1]`` a 198 ps edge read 45 ps optimistic against flat timing, and at ``rel_epoch[9]``, behind a port buffer's 59 ps edge, the views read 24.5 ps optimistic, 19.5 ps with the 5 ps of setup uncertainty that the quad adds (record 013). Each ``rae_quad`` input drives one port buffer, so its arcs depend less on the edge; how much at the chip's edges was not measured. The quad itself is held to flat timing across the slices' edges (``make check-flat-timing``). In run 050 the quad's own analysis through the slices' views reads setup into ``u_slice2`` 6.8 ps optimistic against flat timing (+27.7 against +20.9 ps, from ``sl2_wn_sectors[0]``), over the 5 ps that ``make check-views`` allows, because the slice's first stages on that path have slow edges. Flat timing passes the path, and the quad's own views, which the chip reads, stay within 5 ps at every port group.
+The Liberty views carry the block's on-chip variation in their check arcs (5% on cells and nets and 10% on the typical-only register files and SRAMs), because they are written from copies of the kit's libraries and of the SPEF that hold the derates (plan, section Clocks). Their clock-to-output arcs are nominal, so that the chip's own derate applies to them as to any cell, and each is a table over the edge at its clock port (0 to 40 ps) and the load. A clock-to-output arc holds the latest path to its output, so the chip must derate the block's early delays by 0.90, not 0.95, for hold out of the block. Each file's header states this by port group.
 
 .. code-block:: tcl
 
    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */rae_quad]
+
+Each setup arc in the views is a table over the edge at its data pin (0 to 160 ps) and at its clock pin (0 to 40 ps), so the chip's timer takes it at the edges that the chip delivers. At SS an arc grows by up to 0.4 ps for each ps of a slower data edge and shrinks by about 0.25 ps for each ps of a slower clock edge. The hold arcs are single values written with sharp edges at the data and clock pins. A slower data edge only makes them pessimistic, but a slower edge at the quad's clock ports raises the hold requirement by about 0.25 ps for each ps at SS (0.15 ps at FF), which the chip must add for an edge that it does not hold sharp. ``make check-views`` holds the quad's hand-off views to the quad's own analysis at every port group, and the quad's analysis through the slices' views to flat timing across every slice's edge (plan, section Clocks). In run 056 the quad's analysis through the slices' views read at most 0.5 ps optimistic against flat timing, and the quad's hand-off views at most 0.3 ps optimistic against the quad's own analysis, with hold out of the block 1.6 to 10.7 ps pessimistic under the 0.90 early derate.
 
 Pins
 ----
@@ -206,22 +206,22 @@ The IR-drop figures assume supply bumps on a 40 um pitch from (20, 20), VDD wher
      - limit
      - run
    * - static drop in the top
-     - 1.45% (10.2 mV)
+     - 1.45% (10.1 mV)
      - 1.17% (8.2 mV)
      - 1.9%
-     - 042
+     - 056
    * - static drop in the slice
      - 0.41% (2.9 mV)
      - 0.40% (2.8 mV)
      - 0.6%
-     - 042
+     - 042 and 056
    * - sum of both levels
      - 1.86%
-     - 1.57%
+     - 1.56%
      - 2.5%
-     - 042
+     - 056
 
-The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In run 050 the worst point of both nets lies at the token vector's register file (x 182.4, y 158.1 um), 10.2 mV on VDD and 8.2 mV on VSS, as in runs 032 and 042, as ``runs/regions.py`` finds it in sign-off's voltage maps. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
+The drop is counted from the block's M9 pins with ideal supplies at the feed points, so the drop of the chip's grid and bumps above M9 comes on top of it. A chip with a coarser bump pitch, or with pads that do not cover the straps in this way, must recheck the top's share. In run 056 the worst point of both nets lies at the token vector's register file (x 182.4, y 158.1 um), 10.1 mV on VDD and 8.2 mV on VSS, as ``runs/regions.py`` finds it in sign-off's voltage maps. The grid's derivation and the runs that led to it are in the plan (section Power) and in ``runs/006-quad-grid-and-flat-timing.rst``.
 
 Clocks
 ------
@@ -237,8 +237,8 @@ Clocks
    * - ``clk_core``
      - notch west edge, M4, y 103.068, at the inner corner
      - 1,250 ps
-     - 565 / 413 / 327 ps
-     - 48 ps
+     - 526 / 385 / 306 ps
+     - 18 ps
    * - ``clk_axi``
      - south edge, AXI4-Lite channel, M3, x 136.557
      - 2,500 ps
@@ -247,10 +247,10 @@ Clocks
    * - ``clk_dl``
      - notch south edge, M5, x 216.684
      - 1,111 ps
-     - 201 / 144 / 113 ps
-     - 9 ps
+     - 198 / 142 / 111 ps
+     - 13 ps
 
-The arrivals and skews are those of run 050's sign-off report (the port register skew limits are 62.5, 125 and 55.6 ps). Over all registers of the top the skew is 92 ps and the worst clock-pin transition 30 ps at TT (at ``u_die_link.u_rx_fifo.entries[252]_reg``, limit 60 ps). Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 300 ps at SS.
+The arrivals and skews are those of run 056's sign-off report (the port register skew limits are 62.5, 125 and 55.6 ps). Over all registers of the top the skew is 98 ps and the worst clock-pin transition 26 ps at TT (at ``u_axi_slave.write_address[2]_reg``, limit 60 ps). Each clock enters the top's own tree at its port. The slices hang on the ``clk_core`` tree by their ``clk_core`` pins, and each slice adds its own tree of 300 ps at SS.
 
 ``clk_axi`` is ``clk_core`` divided by 2 outside the block. The constraints define it as a clock generated from the ``clk_core`` port, divided by 2 with no shift or inversion, so each rising edge of ``clk_axi`` at its port coincides with every second rising edge of ``clk_core`` at its port. The chip's divider should keep that phase at the block's pins. Every path between the two clocks passes a synchronizer and is bounded by ``set_max_delay 1250 -ignore_clock_latency`` without a hold check, so a phase error of the divider moves no path inside the block. It moves only the chip's own AXI4-Lite paths. ``clk_dl`` is asynchronous to both.
 
@@ -259,7 +259,7 @@ In the shift mode each clock port takes its own 100 MHz test clock.
 Slice clock-pin transition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice's timing views are written for a transition of 35 ps at its ``clk_core`` pin, the value of ``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``. The views' clock arcs do not depend on the edge at the pin, so the quad must deliver an edge at least that fast. Each slice's pin is driven by a ``BUFx12`` beside it, and ``make check-clock-pins`` holds every slice's pin to 35 ps at SS, TT and FF in both modes.
+The slice's timing views write their hold arcs for a transition of 35 ps at its ``clk_core`` pin, the value of ``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``, and their setup and clock-to-output arcs as tables over that edge from 0 to 40 ps. A slower edge delays the slice's own tree beyond what the views hold, so the quad must deliver an edge at least that fast. Each slice's pin is driven by a ``BUFx12`` beside it, and ``make check-clock-pins`` holds every slice's pin to 35 ps at SS, TT and FF in both modes.
 
 Port budgets
 ------------
@@ -439,7 +439,7 @@ Scan
      - 766
      - as sent
 
-Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 050, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 050's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
+Chain ``2N + k`` enters slice ``N`` at its ``scan_in[k]`` and continues after the slice's ``scan_out[k]`` through the top's own ``clk_core`` flops, so each of chains 0 to 7 holds one slice chain of 1,692 flops. The lengths are those of ``build/rae_quad/scan_chains.txt`` and ``build/rae_slice/scan_chains.txt``, from the placements of run 056, which hold 4 x 3,384 slice flops and 4,795 top flops. The scan shift simulation of run 056's routed layouts shifts a pattern through all ten chains of the quad and both chains of the slice. Shift-mode setup slack is +6.8 ns at SS.
 
 Spare cells
 -----------
@@ -465,7 +465,7 @@ The groups are placed on a fine pitch in the channels between blocks, macros and
      - 29
      - 290
      - 1.49%
-     - 25.9 um
+     - 26.1 um
 
 A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the ``clk_core`` tree, and its reset is built from the group's ``nor2`` or ``aoi21``, as the function's registers are reset synchronously.
 
@@ -482,18 +482,18 @@ Estimates from the typical-only macro views
      - run
    * - timing of the slice's paths through its arrays (the array pipeline's decision and data paths)
      - within the slice's +18.3 ps setup at SS and +12.1 ps hold at FF
-     - 050
+     - 056
    * - timing of the quad's paths through the token vector and the replay buffer
-     - within the quad's +20.1 ps setup at SS and +12.3 ps hold at FF
-     - 050
+     - within the quad's +23.6 ps setup at SS and +10.4 ps hold at FF
+     - 056
    * - slice power at the typical corner, workload
      - 25.5 mW, 21.2 mW of it in the arrays
-     - 050
+     - 056
    * - quad power at the typical corner, workload
      - 120.0 mW, 115.1 mW of it in the slices and register files
-     - 050
+     - 056
    * - static IR drop, from 3 mW for each ``fakeram_256x64`` and 2 mW for each register file
      - 1.45% VDD, 1.17% VSS in the top, 0.41% in the slice
-     - 042
+     - 056
 
 Cycle counts (grant latency, token and writeback rates, the die-link round trip) come from simulation and the RTL and do not depend on these views.

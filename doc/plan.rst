@@ -8,7 +8,7 @@ The target is ASAP7 at 800 MHz in the slow corner (SS, 0.63 V, 100 C), with hold
 Levels and instances
 --------------------
 
-The slice engine is hardened once and placed four times. The top reads it as a hard block through its LEF and Liberty views and never flattens it. The requirements estimate 28,000 cells for each slice engine and 18,000 for the top's own logic, about 130,000 placed cells in all. Measured in run 050 (commit 832fe46), the levels hold 109,879 placed cells, 1,410 of them spares, and 18 macros; release 1.0 (run 028, commit 7d803aa) held 108,743.
+The slice engine is hardened once and placed four times. The top reads it as a hard block through its LEF and Liberty views and never flattens it. The requirements estimate 28,000 cells for each slice engine and 18,000 for the top's own logic, about 130,000 placed cells in all. Measured in run 056 (commit 8e29f55), the levels hold 109,667 placed cells, 1,410 of them spares, and 18 macros; release 1.0 (run 028, commit 7d803aa) held 108,743.
 
 .. list-table::
    :header-rows: 1
@@ -22,23 +22,23 @@ The slice engine is hardened once and placed four times. The top reads it as a h
    * - ``rae_slice``
      - ``u_slice0`` to ``u_slice3`` in ``rae_quad``
      - 28,000 each
-     - 18,745 each (runs 042 and 050)
-     - 21,458 each (runs 042 and 050)
+     - 18,745 each (runs 042 and 056)
+     - 21,458 each (runs 042 and 056)
      - 4 x ``fakeram_256x64`` each
    * - ``rae_quad``
      - top
      - 18,000 of its own
-     - 18,950 (run 050)
-     - 24,047 (run 050)
+     - 18,950 (run 056)
+     - 23,835 (run 056)
      - 1 x ``fakeregfile_64x64``, 1 x ``fakeregfile_128x64``
    * - both
      -
      - 130,000
      - 93,930
-     - 109,879
+     - 109,667
      - 18
 
-Placed cells are the standard cells of the routed layout, with the clock tree, hold and repair buffers and without taps and fill. The slice engine is synthesized at ``RELEASE_SLOTS`` 32, the top of its allowed range of 8 to 32, and run 001 gave 9,683, 12,765 and 18,749 cells at 8, 16 and 32 slots (the four macros included). No value in the range reaches the estimate. The logic is what the function needs, so no logic was added to make up the difference and no function was cut. The top's own logic synthesizes to 18,950 cells, 5% over its estimate. Sign-off's size check counts logic cells without buffers and ties, 17,273 for the slice and 17,677 for the top in run 050, 86,769 with the four slices. The placed cells include the spare cells, 280 in each slice and 290 in the top. Release 1.0 (run 028) placed 21,214 cells in each slice and 23,887 in the top, without spares.
+Placed cells are the standard cells of the routed layout, with the clock tree, hold and repair buffers and without taps and fill. The slice engine is synthesized at ``RELEASE_SLOTS`` 32, the top of its allowed range of 8 to 32, and run 001 gave 9,683, 12,765 and 18,749 cells at 8, 16 and 32 slots (the four macros included). No value in the range reaches the estimate. The logic is what the function needs, so no logic was added to make up the difference and no function was cut. The top's own logic synthesizes to 18,950 cells, 5% over its estimate. Sign-off's size check counts logic cells without buffers and ties, 17,273 for the slice and 17,677 for the top in run 056, 86,769 with the four slices. The placed cells include the spare cells, 280 in each slice and 290 in the top. Release 1.0 (run 028) placed 21,214 cells in each slice and 23,887 in the top, without spares.
 
 Clocks
 ------
@@ -61,11 +61,13 @@ Clocks
 
 Every transfer between ``clk_axi`` and ``clk_core`` passes a request and acknowledge handshake through two-stage synchronizers. The design therefore does not depend on the divider's phase. The uncertainty is 38 ps for setup and 8 ps for hold on every clock. Timing uses a 5% on-chip variation derate, early and late, on cells and nets, and 10% on the macros, whose views are typical only.
 
-Each slice's ``clk_core`` pin is driven by a ``BUFx12`` of its own, placed beside the pin. The slice's timing views are written for a transition of 35 ps at that pin (``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``), because a view's clock arcs do not change with the edge at the clock pin, and the slower edge of a distant driver delays the slice's own tree by up to 35 ps more than the view shows. Every slice's pin must stay at or below that transition at SS, TT and FF in both modes, which ``make check-clock-pins`` measures on the routed quad. The tree builder balances the slices' pins against the top's registers with the inner insertion delay from the slice's view, and the clock stage puts each pin buffer on the leaf net that drove the pin, so the tree above keeps the builder's balance. The builder still clocks the slices' registers 60 to 100 ps ahead of the top's mean at SS (run 016, flat timing), while the quad's port budgets count from the top's mean and the slice's own budgets allow 30 ps between the two. The clock stage therefore puts ``BUFx4`` delay buffers in front of each pin buffer, beside it, until the pin's arrival plus the slice's mean inner insertion delay (the mean of the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``) lies within 30 ps of the top's mean register arrival, on placement parasitics at SS. A second hold repair pass follows, since the first stops with a few input paths into the acquire queue still short (run 018).
+Each slice's ``clk_core`` pin is driven by a ``BUFx12`` of its own, placed beside the pin. The slice's timing views write their hold arcs for a transition of 35 ps at that pin (``clock_pin_transition`` in ``flow/levels/rae_slice.tcl``), the slowest that the quad may deliver, since a slower edge there delays the slice's own tree; their setup and clock-to-output arcs are tables over the edge (below). Every slice's pin must stay at or below that transition at SS, TT and FF in both modes, which ``make check-clock-pins`` measures on the routed quad. The tree builder balances the slices' pins against the top's registers with the inner insertion delay from the slice's view, and the clock stage puts each pin buffer on the leaf net that drove the pin, so the tree above keeps the builder's balance. The builder still clocks the slices' registers 60 to 100 ps ahead of the top's mean at SS (run 016, flat timing), while the quad's port budgets count from the top's mean and the slice's own budgets allow 30 ps between the two. The clock stage therefore puts ``BUFx4`` delay buffers in front of each pin buffer, beside it, until the pin's arrival plus the slice's mean inner insertion delay (the mean of the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``) lies within 30 ps of the top's mean register arrival, on placement parasitics at SS. A second hold repair pass follows, since the first stops with a few input paths into the acquire queue still short (run 018).
 
 The routed levels' timing views carry the sign-off's on-chip variation in their check arcs. OpenSTA's model writer ignores derates, so ``flow/scripts/ocv_views.tcl`` writes each view twice in its corner's session. The first model comes from the kit's libraries and the extracted parasitics. The second comes from copies that hold the derates (``flow/kit/ocv.py``), which are the kit's delay tables scaled by 1.05 and 0.95 (the macros by 1.10 and 0.90) read as ``-max`` and ``-min`` libraries, the SPEF with its resistances scaled the same way, and each slice inside the quad read through a copy of its view with the delay arcs scaled as the quad derates them. ``flow/scripts/view_merge.py`` keeps the second model's setup and hold arcs (late data and early clock, early data and late clock) and the first model's clock-to-output arcs, which the parent derates with its own derate, and it writes a header that states what the view leaves out.
 
-Two parts stay out of such a view, and the parent adds them as the header prescribes. A clock-to-output arc holds the latest path to its output, while the earliest path can be 15 to 25 ps shorter, so the parent derates the view's early delays by 0.90 in place of 0.95. The setup arcs into a slice read up to 10 ps optimistic against flat timing, from the clock pin's edge (the views are written for 35 ps, and the quad delivers about 21 ps) and the pins' parasitics, so the quad gives the slices' clock pins 43 ps of setup uncertainty, 5 ps over the clock's. Hold uncertainty at those pins is the clock's 8 ps, where 25 ps made up for views without the slices' variation. ``make check-views`` holds each view with these additions to flat timing across every slice's edge and at every slice input, and the quad's hand-off view to the quad's own analysis at each port group. A view that reads more than 5 ps optimistic fails the check. A pessimistic difference is printed, and the run record names its cause. Flat timing stays the judge of the paths across the slices' edges.
+The model writer takes its arcs at the edges that the session sets on the ports: its check arcs are scalars, and its clock-to-output arcs are tables over the load alone. A setup arc grows by up to 0.4 ps for each ps of a slower edge at its data pin and shrinks by about 0.25 ps for each ps of a slower edge at its clock pin, and a clock-to-output arc grows by about 0.2 ps for each ps of a slower clock edge (SS), so one value cannot serve the edges that a parent delivers. ``ocv_views.tcl`` therefore writes the second model again at each point of a grid of edges, 0, 20, 40, 80 and 160 ps at the data inputs and 0, 20 and 40 ps at the clock inputs, and the first model again at each of those clock edges. ``view_merge.py`` makes each setup arc a table over the two edges (``constrained_pin_transition`` and ``related_pin_transition``) and each clock-to-output arc a table over the clock edge and the load (``input_net_transition`` and ``total_output_net_capacitance``), which the parent looks up at the edges that it delivers. The hold arcs stay the scalars written at the level's own edges: at the slice a sharp data edge and the 35 ps clock edge, which bound them, since a slower data edge or a sharper clock edge only lowers the hold requirement. The quad's views are written with sharp edges at its clock inputs, so a chip that delivers a slower clock edge adds about 0.25 ps of hold for each ps (the header says so).
+
+One part stays out of such a view, and the parent adds it as the header prescribes. A clock-to-output arc holds the latest path to its output, while the earliest path can be 15 to 25 ps shorter, so the parent derates the view's early delays by 0.90 in place of 0.95. The slices' clock pins take the clock's own uncertainty, 38 ps for setup and 8 ps for hold. ``make check-views`` holds each view with this addition to flat timing across every slice's edge and at every slice input, and the quad's hand-off view to the quad's own analysis at each port group. A view that reads more than 5 ps optimistic fails the check. A pessimistic difference is printed, and the run record names its cause. Flat timing stays the judge of the paths across the slices' edges.
 
 The quad's tree is built without the builder's non-default rule on its root nets (``clock_ndr none`` in ``flow/levels/rae_quad.tcl``). With double spacing, the acquire queue's gated-clock roots and the replay buffer's register file with its own M6 straps left M6 and via violations that detailed routing did not remove (runs 023 and 026). Without it the quad routed clean in 17 iterations (run 028); the builder's wire model does not read the rule, so the tree and its arrivals are the same. The slice keeps the builder's default.
 
@@ -335,7 +337,7 @@ The slice is a rectangle 1.5 times as wide as it is tall, at 52% utilization of 
    * - routed, runs 009 and 028 (release 1.0)
      - 21,214 cells, 3,076.5 um2
      - with the macros 5,885 um2, 53.9% of the core as sign-off counts it
-   * - routed, runs 042 and 050 (release 1.1 and current)
+   * - routed, runs 042 and 056 (release 1.1 and current)
      - 21,458 cells, 3,105.7 um2, 280 of them spares
      - 54.1% of the core as sign-off counts it, 53.7% as the targets check counts cells and macros
 
@@ -416,7 +418,7 @@ The top is an L around the die's L2 crossbar switch, which occupies the notch at
 
 The width is three slices (3 x 131.328 um), the 12 um AXI4-Lite channel and the 5.184 um that the slices keep from each outer edge for port buffers, which gives 416.352 um. The mirrored slices stand 0.024 um further west to keep their M5 pins on the tracks, so the channel is 11.976 um wide and the east margin 5.208 um. ``u_slice1`` and ``u_slice2`` abut, and their own 1.08 um core margins separate their cells. The height is two slices (2 x 87.48 um), the 9.99 um channel between the rows and two margins of 5.13 um, which gives 195.21 um. The margins and the channel are 5 and 10 um taken to the 0.432 um grid in x and to whole rows of 0.27 um in y. The die is 81,276.1 um2, of which the notch takes 199.92 x 92.61 um and the L keeps 62,761.5 um2. The channel between the rows carries the horizontal top wiring across the L (about 60 nets, among them the token ports of ``u_slice0`` to ``u_slice2`` and their clock, reset and scan branches) on 208 M4 and 156 M6 tracks, and holds the far slice's token repeater beside ``u_slice2``'s token pins. Every plain channel is at most 12 um wide.
 
-The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In release 1.0 (run 028) the top has 23,887 placed cells with 3,840.8 um2, and sign-off counts 63.1% of the core rows used, slices included. The current quad (run 050) places 24,047 cells with 3,859.5 um2, 290 of them spares (release 1.1's had 23,997). The elbow holds 18,086 of them with 2,984.5 um2, which with the register files fills 47.3% of its 7,401 um2, and the rest stand in the channel between the rows (4,081 cells), the AXI4-Lite channel (1,280) and the outer margins (600), as ``runs/regions.py`` counts them by the centre of each cell. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
+The elbow is 79.92 um wide (``elbow_width`` of 80 um in ``flow/levels/rae_quad.tcl``, taken to the 0.432 um grid). It was sized for about 3,200 um2 of the top's placed cells and both register files (515 um2) at about 52% over 89 um of height. In release 1.0 (run 028) the top has 23,887 placed cells with 3,840.8 um2, and sign-off counts 63.1% of the core rows used, slices included. The current quad (run 056) places 23,835 cells with 3,839.8 um2, 290 of them spares (release 1.1's had 23,997). The elbow holds 17,867 of them with 2,953.9 um2, which with the register files fills 46.9% of its 7,401 um2, and the rest stand in the channel between the rows (4,140 cells), the AXI4-Lite channel (1,263) and the outer margins (565), as ``runs/regions.py`` counts them by the centre of each cell. Placement and routing blockages cover the notch, and no cell, wire or pin of the block lies in it.
 
 Slices ``u_slice0`` to ``u_slice2`` have their slice ports on the south (die) edge and ``u_slice3`` (MX) on the north edge. The token ports of all four slices face the channel between the rows. The token ports of the top are on the notch's west edge and the die-link ports on its south edge next to the elbow. Top signals use M1 to M7, and only the channels carry horizontal top wiring across the L.
 
@@ -608,7 +610,7 @@ The groups are placed in three passes over the free spans of the rows, which the
      - 15 um
      - 30 um
 
-In release 1.1 (run 042) the stage placed 28 groups in the slice (8 in the channels, 18 on the grid, 2 for reach) and 29 in the quad (23 in the channels and the elbow, 6 on the grid). That is 280 cells in the slice, 1.48% of its standard cells, with every register within 14.4 um of a group, and 290 cells in the quad, 1.48%, within 27.6 um. Run 032 placed the same groups, with every register of the quad within 26.3 um. The quad laid out from the current RTL (run 050) has 29 groups too (23 in the channels and the elbow, 6 on the grid), 290 cells, 1.49% of its standard cells, with every register within 25.9 um, and its slices are release 1.1's. The cells that the groups overlap move aside by at most 0.8 um in the slice and 1.0 um in the quad.
+In release 1.1 (run 042) the stage placed 28 groups in the slice (8 in the channels, 18 on the grid, 2 for reach) and 29 in the quad (23 in the channels and the elbow, 6 on the grid). That is 280 cells in the slice, 1.48% of its standard cells, with every register within 14.4 um of a group, and 290 cells in the quad, 1.48%, within 27.6 um. Run 032 placed the same groups, with every register of the quad within 26.3 um. The quad laid out from the current RTL (run 056) has 29 groups too (23 in the channels and the elbow, 6 on the grid), 290 cells, 1.49% of its standard cells, with every register within 26.1 um, and its slices are release 1.1's. The cells that the groups overlap move aside by at most 0.8 um at both levels (runs 042 and 056).
 
 The spares are placed FIRM, so no later placement, repair, clock tree or fill moves them. The logic spares, the tie cells and the tie nets are marked dont_touch, so no repair sizes or removes them. The flops are left without that mark because the tree builder stops on a dont_touch flop, and with their inputs tied and their output open no repair has a reason to touch them. Scan chains are stitched at global placement, before the spares exist, so no spare is in a chain.
 

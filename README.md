@@ -2,18 +2,17 @@
 
 Carrara-RAE is the release-acquire ordering engine of one L2 quad of a two-die GPU, built for ASAP7 at 800 MHz. Each of the quad's four L2 slices has a slice engine, `rae_slice`, which tracks the dirty sectors and stream tags of its 8,192 lines in four `fakeram_256x64` macros. On a release it writes back every dirty line of the stream and returns a completion token. The top, `rae_quad`, places the hardened slice engine four times, joins the slices' tokens, keeps the latest epoch of every stream from all 16 quads of the chip in a `fakeregfile_64x64`, grants acquires, and talks to the partner quad on the other die over a 64-bit die link with a `fakeregfile_128x64` replay buffer. An AXI4-Lite slave sets the stream enables and timeouts.
 
-![rae_quad after routing, run 050](doc/images/rae_quad_final.png)
+![rae_quad after routing, run 056](doc/images/rae_quad_final.png)
 
-The picture shows the routed quad top of run 050 (made by `make picture LEVEL=rae_quad STAGE=final` on that run's build): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, and the notch left for the die's L2 crossbar switch (tan). `doc/images/rae_slice_final.png` is the routed slice of run 042, whose layout run 050 rebuilt unchanged, and `doc/images/rae_quad_eco_final.png` is release 1.2's quad of run 046, with the cells of its metal-only change in green.
+The picture shows the routed quad top of run 056 (made by `make picture LEVEL=rae_quad STAGE=final` on that run's build): the three slices along the south edge, the fourth at the north-west, the top's logic and both register files in the elbow, and the notch left for the die's L2 crossbar switch (tan). `doc/images/rae_slice_final.png` is the routed slice of run 042, whose layout runs 050 and 056 carry unchanged, and `doc/images/rae_quad_eco_final.png` is release 1.2's quad of run 046, with the cells of its metal-only change in green.
 
 ## Status
 
-**Commit 832fe46 gives SIGNOFF PASS at both levels in run 050, with `--release` too, but one of the project's own checks misses, so the design is not signed off.** The view check reads setup into `u_slice2` 6.8 ps optimistic in the quad's analysis through the slice's view, against the 5 ps that it allows, on a path that flat timing passes with +20.9 ps (`signoff/pending`, and the open items below). Its quad carries, in its RTL, release 1.2's two register behaviours and a mend of the die link: a negative acknowledgement that names the next new token number moves nothing and is not counted (interface specification, section Die link). The quad is laid out again from that RTL. The slice's sources and layout are release 1.1's. Release 1.2 (commit 07be87e) stays the latest declared release, and this layout has not been declared one.
+**Commit 8e29f55 gives SIGNOFF PASS at both levels in run 056, and every one of the project's own checks and both scan shift simulations pass, so the design is signed off.** Its quad carries, in its RTL, release 1.2's two register behaviours and a mend of the die link: a negative acknowledgement that names the next new token number moves nothing and is not counted (interface specification, section Die link). The quad is laid out from that RTL, with slice views whose setup and clock-to-output arcs are tables over the edges at the slice's pins. The slice's sources and layout are release 1.1's. Release 1.2 (commit 07be87e) stays the latest declared release, and this layout has not been declared one.
 
-- Run 050 began from a fresh clone of 8da41aa (release 1.2's code) into an empty build folder and built the slice there. The clone was then moved to b4a5646, the first commit whose sources carry the mend and release 1.2's changes, for the quad's flow and its `--record` sign-off, and then to 832fe46 for `make signoff`. Every stage input of the slice is the same at all three commits, and every stage input of the quad is the same at b4a5646 and 832fe46, so make reran no flow stage under `make signoff`. No stamp was set by hand and nothing was merged in. The slice and quad took 1 h 32 min and 35 min to GDS.
-- `make signoff` of 832fe46 (run 050, 04:58 to 06:18 UTC, exit status 2 from the view check): SIGNOFF PASS at both levels with `signoff/pending` empty, the slice with 28 checks and every recorded figure equal to run 042's, the quad with 30 checks, record and three faults among them. Every own check passed but the view check (four-state simulation, targets, IR split, flat timing, clock pins, floorplan, bumps, LEF, hand-off SDC), and the scan shift simulations passed through both chains of the slice and all ten of the quad. The commits after 832fe46 change documents, excerpts and `signoff/pending` only.
-- `signoff run --release` (run 051, on run 050's build, from a clone of 832fe46 beside the locked limits): SIGNOFF PASS with the lock compared, the slice with 29 checks and the quad with 31. The later commits list the view check's miss in `signoff/pending`, which keeps the design open. Sign-off does not judge the project's own rows, and `--release` of the slice from a clone of 9117119, with the row listed, passed again with 29 checks.
-- CI passed 9 of 9 steps on 9117119 (1,936 s), 832fe46 (1,610 s) and 438cef7 (1,787 s), each in a fresh clone with an empty HOME and beside other runs, so over the 20 minutes that it aims at. The commits after 9117119 change documents only.
+- `make signoff` of 8e29f55 (run 056, 15:28 to 16:56 UTC, exit status 0) rewrote the slice's views and laid the quad out from synthesis. Its build was run 053's (`make signoff` of e6a08f7), which began as a copy of run 050's. The slice's stage inputs are the same at 8da41aa, where run 050 built the slice from an empty folder, and at 8e29f55, so make reran no slice stage but the views. SIGNOFF PASS with the lock compared, the slice with 29 checks and every recorded figure equal to run 042's, the quad with 31, record and three faults among them. Every own check passed (four-state simulation, targets, IR split, flat timing, clock pins, floorplan, bumps, LEF, hand-off SDC, timing views), and the scan shift simulations passed through both chains of the slice and all ten of the quad.
+- `signoff run signoff/rae_quad.toml --record` on run 056's build (run 058, 17:21 to 18:20 UTC): SIGNOFF PASS with the lock compared, 30 checks, and the quad's 15 recorded figures written to `runs/signoff.csv`.
+- CI passed 9 of 9 steps on 8e29f55 (1,873 s) in a fresh clone with an empty HOME, beside other runs, so over the 20 minutes that it aims at. The commits after 8e29f55 change documents, excerpts, `runs/signoff.csv` and `signoff/pending` only.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
@@ -32,13 +31,14 @@ What the current design adds over release 1.2, all in the repository:
 - Checks of the first exchange request's edge after each reset, of each slice's three readies during its clear, and of array rows that differ in one address bit, which catch four mutants that survived before (28 of 30 and 19 of 20 now).
 - The faults `dl_nak_next_new`, `slverr_removed` and `saturation_removed` in the quad's sign-off, each of which puts release 1.1's behaviour back and must fail the bench at its own run.
 - Release 1.2's register changes, its two runs and its rules in `rtl/`, `tb/` and `model/`.
-- The quad laid out from that RTL: new placement, clock tree, spare cells (29 groups, 290 cells, every register within 25.9 um) and routing, with setup at +20.1 ps and hold at +12.0 ps.
+- Timing views whose setup arcs are tables over the edges at the data pin (0 to 160 ps) and at the clock pin (0 to 40 ps), and whose clock-to-output arcs are tables over the clock pin's edge and the load, so the reader takes each arc at the edges that it delivers (`flow/scripts/ocv_views.tcl`, `flow/scripts/view_merge.py`). The slices' clock pins take the clock's own 38 ps of setup uncertainty in both modes, where 43 ps made up for scalar setup arcs (record 018).
+- The quad laid out from that RTL and those views: new placement, clock tree, spare cells (29 groups, 290 cells, every register within 26.1 um) and routing, with setup at +23.6 ps and hold at +10.4 ps (run 056).
 - The interface specification states the walk's pause on full row buffers, when `release_idle_cycles` holds, the edge of the first exchange request after each reset, and how long `cfg_quad_id` must hold after `rst_core_n` falls, and closes nine gaps (conventions, releases, die link, token flow, acquires).
 
 What release 1.1 adds, all in the repository:
 
 - Spare cells. A spares stage after placement places groups of nine spares (INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 and a DFF) with a tie cell, denser in the channels, until every register has a group within reach (plan, section ECOs and spare cells). In run 042 it placed 28 groups in the slice (280 cells, 1.48% of its standard cells, every register within 14.4 um) and 29 in the quad (290 cells, 1.48%, within 27.6 um). Each level lists its spares in `build/<level>/spares.txt`.
-- Timing views. Each level's Liberty views carry the sign-off's on-chip variation in their check arcs (5% on cells and nets, 10% on the typical-only macros). They are written one corner a session from derived libraries and parasitics that `flow/kit/ocv.py` builds under `build/kit_ocv/` from the kit's files. The delay arcs stay nominal for the reader's own derate. Each view's header states by port group what the arcs leave out and what the reader adds. The quad adds it for its slices, an early derate of 0.90 on their delays and 5 ps more setup uncertainty at their clock pins, and the integration notes ask the chip for the early derate on `rae_quad`. The hold uncertainty at the slices' clock pins is down from 25 ps to the clock's 8 ps. `make check-views` holds the views to flat timing and the quad's own analysis and fails on any that reads over 5 ps optimistic.
+- Timing views. Each level's Liberty views carry the sign-off's on-chip variation in their check arcs (5% on cells and nets, 10% on the typical-only macros). They are written one corner a session from derived libraries and parasitics that `flow/kit/ocv.py` builds under `build/kit_ocv/` from the kit's files. The delay arcs stay nominal for the reader's own derate. Each view's header states by port group what the arcs leave out and what the reader adds. The quad adds it for its slices, an early derate of 0.90 on their delays, and the integration notes ask the chip for the same on `rae_quad`. The hold uncertainty at the slices' clock pins is down from 25 ps to the clock's 8 ps. `make check-views` holds the views to flat timing and the quad's own analysis and fails on any that reads over 5 ps optimistic.
 - Hand-off SDC. `build/handoff/<level>/<level>.sdc` (`func`) and `<level>_shift.sdc` (`shift`) are written by `write_sdc` from the routed database, every port budget with its clock, reference register and value, with no `source` and no path. `make check-sdc` reads each back in plain OpenSTA and holds its worst slack to sign-off's within 1 ps, plus the stated reference offset on a port path.
 - The metal-only ECO stage. `make metal-eco` applies a change written as netlist edits to a routed release with spares and placed cells only, routes the touched nets with every other net held, holds every layer under M1 of its GDS to the base's (`make check-base-layers`) and signs off against the base with a `[frozen]` table. Its trial on run 032's routed slice put a spare buffer into a net, routed three nets with every other net held, kept all 17 base layers and passed sign-off against the base with its `[frozen]` table (SIGNOFF PASS, 29 checks). It is in record 011 and is not released.
 - The ECO stage on the routed database reads the parasitics before the constraints (the constraints pick each port budget's reference register from the arrivals that the timer has when they are read), puts a hold buffer beside each endpoint that `repair_timing` leaves under 12 ps, and puts a `BUFx4` after any such buffer that would give a hardened block's pin an edge slower than 50 ps (7 of 25 at the quad in run 042).
@@ -48,31 +48,31 @@ What release 1.1 adds, all in the repository:
 Closed, as in release 1.0 unless said otherwise:
 
 - The specification and interface, the review table, four Murphi models (`make model`), the Python reference model that judges every bench run's port trace (`make reference`), the RTL of both levels, both benches with their coverage and mutant checks, the flow of both levels to GDS with a scripted ECO stage on the routed database, scan replacement and stitching with a shift simulation through every chain, the hand-off views, the integration notes, and CI.
-- Release 1.1's spare cells, timing views, stand-alone hand-off SDC with its check and the metal-only ECO stage with its base-layer check, each passing in run 050 where `make signoff` runs it (the metal-only ECO stage runs only on a change: its trial is in record 011, and release 1.2's change in records 015 and 016). The views' own check misses at one group (open items).
+- Release 1.1's spare cells, timing views, stand-alone hand-off SDC with its check and the metal-only ECO stage with its base-layer check, each passing in run 056 where `make signoff` runs it (the metal-only ECO stage runs only on a change: its trial is in record 011, and release 1.2's change in records 015 and 016).
+- The timing views against flat timing and the quad's own analysis: in run 056 no group that `make check-views` judges reads more than 0.5 ps optimistic at SS or FF, where run 050's quad read 6.8 ps optimistic at setup into `u_slice2` and run 053's 5.3 ps at hold out of it (record 018).
 - The die link's negative acknowledgement of the next new number (review T2): the mend, its bench run, which fails on the earlier transmitter, its sign-off fault and the Murphi model's rule (record 017).
-- RTL freeze was declared at commit 31d49eb. The changes since are the join (commit b4bef60), for the flat timing report, and commit 0604cc8, which carries release 1.2's register changes and the die link's mend. Equivalence and the RTL match passed on both in run 050's sign-off.
+- RTL freeze was declared at commit 31d49eb. The changes since are the join (commit b4bef60), for the flat timing report, and commit 0604cc8, which carries release 1.2's register changes and the die link's mend. Equivalence and the RTL match passed on both in run 056's sign-off.
 - The quad's clock tree gives each slice's `clk_core` pin a `BUFx12` beside it, and `make check-clock-pins` holds the slices' and register files' clock pins to their limits (the slices' views are written for a 35 ps edge). `BUFx4` delay buffers bring the slices' registers to within 30 ps below the top's mean clock arrival, and the root nets carry no double spacing.
 - The route stage buffers every net that is over its slew limit on the global route's parasitics (`flow/scripts/long_nets.tcl`).
-- The integration notes' worst IR point and the plan's split of the top's cells by region are from run 050 (`runs/regions.py`).
-- The quad's hold at FF is +12.3 ps in run 050 (+1.9 ps in release 1.0), with the clock's 8 ps of hold uncertainty kept.
+- The integration notes' worst IR point and the plan's split of the top's cells by region are from run 056 (`runs/regions.py`).
+- The quad's hold at FF is +10.4 ps in run 056 (+1.9 ps in release 1.0), with the clock's 8 ps of hold uncertainty kept.
 - Every testbench run exits non-zero on a failure (`make check-bench-exit` plants an error in a copy of each level's RTL).
 - The locked limits give `cells = 56000` for the slice and `36000` for the quad, twice the requirements' estimates of 28,000 and 18,000. The size check passes either way, and the plan's size table gives the measured sizes. The outlines are held to the die-area goals of 11,500 and 81,300 um2 (11,488.6 and 81,276 um2), and the spare cells did not change them.
 - The quad's LEF states the L on layer OVERLAP with the notch free (`make check-lef`). The kit's technology LEF has no OVERLAP layer, so a chip-level LEF must define one to read the L. The kit has one extraction corner, so one SPEF is written per level.
 
 Open and weaknesses:
 
-- The view check misses at one group of run 050's quad: setup into `u_slice2` reads +27.7 ps in the quad's analysis through the slice's view and +20.9 ps flat, 6.8 ps optimistic against the 5 ps allowed (`signoff/pending`). The path runs from `sl2_wn_sectors[0]` through two of the top's hold buffers into stages of the slice with 124 to 158 ps edges, which the view's scalar setup arc leaves out and the 5 ps that the quad adds at the slices' clock pins does not cover here. Flat timing passes it, and the quad's own views stay within 5 ps at every port group. Mending it changes the quad's constraints or layout, and neither changed with the die link's mend (record 017).
-- Run 050 is not a clean run of one commit: its build began empty at 8da41aa, whose slice stage inputs are those of 832fe46, and its quad was built at b4a5646, whose stage inputs are those of 832fe46. The layout of the current design has not been declared a release.
-- The timing views leave out two parts that no single Liberty table can carry: a clock-to-output arc holds the latest path, so hold out of a block reads up to 23 ps optimistic (17 ps at the quad's `tkn_*` outputs), and setup into a slice reads optimistic where the slice's first stage is slow. Each view's header states this by port group with what the reader adds, and the quad and the chip add it. With those additions the views read up to 16 ps pessimistic at some port groups (record 011 gives the causes).
-- The views' check arcs are scalar, taken with a sharp edge at each pin, and a slower edge makes a setup arc optimistic (45 ps at a 198 ps edge in run 039). The quad's own port buffers drive some slice pins with slow edges. The view check shows setup at every slice input without judging it: in run 050, 66 of 203 inputs read more than 5 ps optimistic at SS, up to 19.5 ps at `u_slice3/rel_epoch[9]`, where setup has over 200 ps of slack. Flat timing judges every path at its real edge. Each view's header and the integration notes state this. It is left as it is, because mending it changes the flow.
-- The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 050 `make check-sdc` read the files back within 0.436 ps of sign-off at both levels, modes and corners.
+- Run 056 is not a clean run of one commit: its build was run 053's, which began as a copy of run 050's, whose slice was built from an empty folder at 8da41aa. Run 054, `make signoff` of e6a08f7 from a fresh clone into an empty folder, gave every figure of run 053, and 8e29f55 differs from e6a08f7 only in the view scripts and the quad's two SDC files. A clean run of 8e29f55 (run 057) had not finished at this commit. The layout of the current design has not been declared a release.
+- The timing views leave out one part that no Liberty table can carry: a clock-to-output arc holds the latest path, which reads about 5% longer than the earliest at SS, so the reader derates the view's early delays by 0.90 (the quad does so for its slices, and the integration notes ask the chip for it). With that derate the quad's hand-off views read hold out of the block up to 10.7 ps pessimistic (`tkn_*`, run 056). The hold arcs are single values, written at the slice for the 35 ps clock edge that bounds them, so hold into each slice reads 13.5 ps pessimistic at SS. The quad's views are written with sharp clock edges, so a chip that delivers a slower clock edge adds about 0.25 ps of hold for each ps (each view's header and the integration notes say so).
+- The comment over the ECO stage's `BUFx4` rule (`flow/scripts/eco_repair.tcl`) still gives the slice view's scalar setup arcs as its reason. The rule itself still serves, since an edge like run 039's 198 ps lies past the tables' 160 ps, but the comment is out of date. Changing the file reruns both levels' ECO stages, so it waits for the next layout.
+- The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 056 `make check-sdc` read the slice's files back within 0.436 ps of sign-off, and the quad's within 0.417 ps on register paths and within the stated offset (1.166 ps at SS, 1.110 ps at FF for `clk_core`) on port paths, at both modes and corners.
 - The metal-only ECO stage's slice configuration has only its trial on run 032's slice (record 011). `signoff/rae_quad_eco.toml` is release 1.2's, so a metal-only change of the current quad needs a configuration of its own.
 - Survivors 12, 18 and 90 of the quad's mutants: a find-first bit of a slice's writeback tracker stuck for two writeback numbers, which shows only as a late token when such a number stays the oldest past the end of a walk, and one join entry's gate clock inverted, which nothing at the ports can tell from what the specification allows (record 017).
 - With `+seed` other than the default, the quad's workload run fails in about a third of seeds on a timeout grant offered 9 to 35 cycles after every quad reached the acquire. Sign-off runs the default seed, and the cause, in the bench's rule or in the design, was not traced.
-- The quad's bench runs took 41 to 52 s together with the machine loaded, against the 40 s that sign-off asks for, most of it in `timeout_saturation`, which stays in the bench so that gatesim and the mutants run it.
+- The quad's bench runs took 49 s in run 056 and up to 60 s in run 054, with the machine loaded, against the 40 s that sign-off asks for, most of it in `timeout_saturation`, which stays in the bench so that gatesim and the mutants run it.
 - Not traced: why the resizer passes the long scan-enable net (record 009), why the router reads its own finished routing as violations, and why `repair_timing -hold` leaves the port paths into `u_slice2` (RSZ-0064) even when it judges them on the right register; the ECO stage's fallback hold buffers stand in for it.
 - The slice's ECO stage stops once in every clean run on DRT-1231 at `slot_epoch[197]_reg/SE` and routes again, which costs about 20 minutes.
-- OpenROAD's incremental global routing took an edge's usage below zero while the resizer repaired release 1.1's quad (GRT-0228 at the same edge in runs 036, 039 and 042). The route stage works round it with its second path. The quad of run 050 routed on the first path.
+- OpenROAD's incremental global routing took an edge's usage below zero while the resizer repaired release 1.1's quad (GRT-0228 at the same edge in runs 036, 039 and 042). The route stage works round it with its second path. The quad of run 056 routed on the first path.
 - Every figure that rests on the macros' typical-only views is an estimate: all slice timing through the arrays, the register files at the top, macro power, and the IR drop.
 
 ## Deliverables
@@ -89,13 +89,13 @@ What the quad hands to chip integration, all from this repository or built by `m
 
 ## Targets and results
 
-Every figure comes from run 050, `make signoff` of commit 832fe46, with its sign-off reports (`build/signoff/<level>/report.json`) and the project's own checks. The slice's figures equal run 042's (release 1.1). `runs/signoff.csv` holds the recorded figures, and excerpts are in `runs/excerpts/`. Release 1.2's table (run 046) is in the README of commit 07be87e, release 1.1's (run 042) in that of feebc5a and release 1.0's (run 028) in that of 8607beb. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
+Every figure comes from run 056, `make signoff` of commit 8e29f55, with its sign-off reports (`build/signoff/<level>/report.json`) and the project's own checks. The slice's figures equal run 042's (release 1.1). `runs/signoff.csv` holds the recorded figures, and excerpts are in `runs/excerpts/`. Release 1.2's table (run 046) is in the README of commit 07be87e, release 1.1's (run 042) in that of feebc5a and release 1.0's (run 028) in that of 8607beb. Figures through the macros and the IR drop are estimates, since the macros have typical-only views.
 
 | target | limit | rae_slice | rae_quad |
 |---|---|---|---|
-| setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +18.3 ps (func), +6.84 ns (shift) | +20.1 ps (func), +6.77 ns (shift); flat timing (own check): +27 ps between registers, +16 ps on the port paths into the slices |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +15.4 ps SS, +16.1 ps TT, +12.1 ps FF | +12.0 ps SS, +13.3 ps TT, +12.3 ps FF; flat timing +12 ps between registers, +12 ps on ports |
-| clock skew, latency, clock-pin slew | signoff's limits | 57 ps, 300 ps, 26 ps | 92 ps, 565 ps, 30 ps; the slices' clock pins at most 19.9 ps of 35 (own check, 48 pins and corners) |
+| setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +18.3 ps (func), +6.84 ns (shift) | +23.6 ps (func), +6.78 ns (shift); flat timing (own check): +27 ps between registers, +24 ps on the port paths into the slices |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +15.4 ps SS, +16.1 ps TT, +12.1 ps FF | +15.9 ps SS, +11.6 ps TT, +10.4 ps FF; flat timing +12 ps between registers, +14 ps on ports |
+| clock skew, latency, clock-pin slew | signoff's limits | 57 ps, 300 ps, 26 ps | 98 ps, 526 ps, 26 ps; the slices' clock pins at most 20.0 ps of 35 (own check, 48 pins and corners) |
 | `release_idle_cycles` | <= 272 | 261 | |
 | `writeback_cycles_per_line` | <= 1.0 | 1.0 | |
 | `notice_cycles_same_row` | <= 1.0 | 1.0 | |
@@ -103,14 +103,14 @@ Every figure comes from run 050, `make signoff` of commit 832fe46, with its sign
 | `ack_token_cycles` | stated: <= 4 | 2 | |
 | `grant_latency_cycles` | <= 8 | | 7 |
 | `token_cycles_per_update` | <= 1.0 | | 1.0 |
-| static IR drop | 0.6% slice + 1.9% top | 0.41% (2.9 mV) | 1.45% VDD (10.2 mV), 1.17% VSS; with the slice 1.86% and 1.57% of 2.5% (own check) |
+| static IR drop | 0.6% slice + 1.9% top | 0.41% (2.9 mV) | 1.45% VDD (10.1 mV), 1.17% VSS; with the slice 1.86% and 1.56% of 2.5% (own check) |
 | utilization, aspect | slice 52%, 1.5:1 | 54.1% as sign-off counts it, 53.7% of cells and macros (own check, 50 to 54%), 1.501 | 63.1% of the core rows, slices included; channels 11.976 um |
 | die | | 131.328 x 87.48 um, 11,488.6 um2 | 416.352 x 195.21 um, 81,276 um2 (L with notch) |
-| SLVT share | <= 32% of cells | 5.6% | 3.6%; 5.2% over the whole quad with four slices (own check) |
-| cells | estimate 28,000 and 18,000 | 18,745 synthesized, 21,458 placed | 18,950 synthesized, 24,047 placed; 109,879 placed cells with the four slices |
-| spare cells | about 1 to 2% of standard cells | 28 groups, 280 cells, 1.48%, every register within 14.4 um | 29 groups, 290 cells, 1.49%, every register within 25.9 um |
-| timing views against flat timing and the quad's own analysis (own check) | within 5 ps, none optimistic beyond | | worst difference 16.0 ps, one group 6.8 ps optimistic (setup into `u_slice2` at SS): FAIL, in `signoff/pending` |
-| hand-off SDC read back in OpenSTA (own check) | within 1 ps of sign-off | within 0.436 ps at both levels, modes and corners | |
+| SLVT share | <= 32% of cells | 5.6% | 3.7%; 5.2% over the whole quad with four slices (own check) |
+| cells | estimate 28,000 and 18,000 | 18,745 synthesized, 21,458 placed | 18,950 synthesized, 23,835 placed; 109,667 placed cells with the four slices |
+| spare cells | about 1 to 2% of standard cells | 28 groups, 280 cells, 1.48%, every register within 14.4 um | 29 groups, 290 cells, 1.49%, every register within 26.1 um |
+| timing views against flat timing and the quad's own analysis (own check) | within 5 ps, none optimistic beyond | | none more than 0.5 ps optimistic (setup into each slice at SS), the worst difference 13.5 ps pessimistic (hold into each slice at SS) |
+| hand-off SDC read back in OpenSTA (own check) | within 1 ps of sign-off | within 0.436 ps at both modes and corners | within 0.417 ps on register paths, and within the stated reference offset on port paths (1.166 ps at SS) |
 | `fakeram_256x128` instances | none | none | none |
 | line and branch coverage | >= 90% | 99.3%, 99.1% | 99.8%, 99.3% |
 | mutants, all and control | 26 of 30, 14 of 20 | 27, 17 | 28, 19 |
