@@ -120,12 +120,13 @@ The view check's full table is in ``runs/excerpts/rae_quad_views.txt``. The wors
    figures: ... cell_area_um2=3839.8 wire_length_um=1.4148e+05 power_mw=120.02 period_ns=1.25 setup_slack_ns=0.023646 hold_slack_ns=0.010353 ...
    SIGNOFF PASS rae_quad: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-CI passed 9 of 9 steps on 8e29f55 (1,873 s) in a fresh clone with an empty HOME, beside runs 057 and 058.
+``make signoff`` of 8e29f55 from a fresh clone into an empty build folder (run 057, 16:41 to 19:49 UTC) rebuilt both levels from the RTL. Every sign-off figure of both levels equals run 056's but the bench's run time, and every own check printed the same line, the view check's full table included.
+
+CI passed 9 of 9 steps on 8e29f55 (1,873 s) and 49052bd (1,558 s), each in a fresh clone with an empty HOME and beside other runs.
 
 Not done
 --------
 
-- Run 056 is not a clean run of one commit (its build is run 053's, from a copy of run 050's). Run 054 rebuilt e6a08f7 from an empty folder with run 053's figures. A clean run of 8e29f55 (run 057) was started at 16:41 UTC and had not finished when this record was written.
 - The comment over the ECO stage's ``BUFx4`` rule in ``flow/scripts/eco_repair.tcl`` still names the views' scalar setup arcs as its reason. Changing the file reruns both levels' ECO stages, so it was left for the next layout.
 - The views' tables span 0 to 160 ps at the data pins and 0 to 40 ps at the clock pins. Beyond them the reader extrapolates, and that was not measured.
 - The 0.90 early derate on the slices' cells was not rederived. On ``wb_line[6]`` in run 055 the view still read 2.4 ps optimistic with it, within the check's 5 ps, and in run 056 no hold group out of a slice read optimistic.

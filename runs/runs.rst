@@ -584,6 +584,16 @@ Each row is one run of the flow. Timing is at SS with 5% on-chip variation, 10% 
      - 0
      - 0 router violations at both levels, DRC clean; the quad routed on the route stage's first path
      - SIGNOFF PASS 29 and 31 (lock compared); every own check PASS, the view check within +0.5 ps; both scan shift simulations PASS (record 018)
+   * - 057
+     - 8e29f55, fresh clone, empty build
+     - both levels from RTL
+     - GDS, sign-off, hand-offs, own checks and scan shift
+     - as run 056
+     - 0
+     - as run 056
+     - 0
+     - 0 router violations, DRC clean
+     - SIGNOFF PASS 28 and 30 (no lock beside the clone); every sign-off figure but the bench's run time and every own check's line equal to run 056's (record 018)
    * - 058
      - 8e29f55
      - ``rae_quad``; ``signoff run --record`` on run 056's build

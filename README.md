@@ -11,8 +11,9 @@ The picture shows the routed quad top of run 056 (made by `make picture LEVEL=ra
 **Commit 8e29f55 gives SIGNOFF PASS at both levels in run 056, and every one of the project's own checks and both scan shift simulations pass, so the design is signed off.** Its quad carries, in its RTL, release 1.2's two register behaviours and a mend of the die link: a negative acknowledgement that names the next new token number moves nothing and is not counted (interface specification, section Die link). The quad is laid out from that RTL, with slice views whose setup and clock-to-output arcs are tables over the edges at the slice's pins. The slice's sources and layout are release 1.1's. Release 1.2 (commit 07be87e) stays the latest declared release, and this layout has not been declared one.
 
 - `make signoff` of 8e29f55 (run 056, 15:28 to 16:56 UTC, exit status 0) rewrote the slice's views and laid the quad out from synthesis. Its build was run 053's (`make signoff` of e6a08f7), which began as a copy of run 050's. The slice's stage inputs are the same at 8da41aa, where run 050 built the slice from an empty folder, and at 8e29f55, so make reran no slice stage but the views. SIGNOFF PASS with the lock compared, the slice with 29 checks and every recorded figure equal to run 042's, the quad with 31, record and three faults among them. Every own check passed (four-state simulation, targets, IR split, flat timing, clock pins, floorplan, bumps, LEF, hand-off SDC, timing views), and the scan shift simulations passed through both chains of the slice and all ten of the quad.
+- `make signoff` of 8e29f55 from a fresh clone into an empty build folder (run 057, 16:41 to 19:49 UTC, exit status 0) rebuilt both levels from the RTL and gave every sign-off figure of run 056 but the bench's run time, and the same line from every own check, the view check's table included.
 - `signoff run signoff/rae_quad.toml --record` on run 056's build (run 058, 17:21 to 18:20 UTC): SIGNOFF PASS with the lock compared, 30 checks, and the quad's 15 recorded figures written to `runs/signoff.csv`.
-- CI passed 9 of 9 steps on 8e29f55 (1,873 s) in a fresh clone with an empty HOME, beside other runs, so over the 20 minutes that it aims at. The commits after 8e29f55 change documents, excerpts, `runs/signoff.csv` and `signoff/pending` only.
+- CI passed 9 of 9 steps on 8e29f55 (1,873 s) and 49052bd (1,558 s), each in a fresh clone with an empty HOME, beside other runs, so over the 20 minutes that it aims at. The commits after 8e29f55 change documents, excerpts, `runs/signoff.csv` and `signoff/pending` only.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
@@ -62,7 +63,6 @@ Closed, as in release 1.0 unless said otherwise:
 
 Open and weaknesses:
 
-- Run 056 is not a clean run of one commit: its build was run 053's, which began as a copy of run 050's, whose slice was built from an empty folder at 8da41aa. Run 054, `make signoff` of e6a08f7 from a fresh clone into an empty folder, gave every figure of run 053, and 8e29f55 differs from e6a08f7 only in the view scripts and the quad's two SDC files. A clean run of 8e29f55 (run 057) had not finished at this commit. The layout of the current design has not been declared a release.
 - The timing views leave out one part that no Liberty table can carry: a clock-to-output arc holds the latest path, which reads about 5% longer than the earliest at SS, so the reader derates the view's early delays by 0.90 (the quad does so for its slices, and the integration notes ask the chip for it). With that derate the quad's hand-off views read hold out of the block up to 10.7 ps pessimistic (`tkn_*`, run 056). The hold arcs are single values, written at the slice for the 35 ps clock edge that bounds them, so hold into each slice reads 13.5 ps pessimistic at SS. The quad's views are written with sharp clock edges, so a chip that delivers a slower clock edge adds about 0.25 ps of hold for each ps (each view's header and the integration notes say so).
 - The comment over the ECO stage's `BUFx4` rule (`flow/scripts/eco_repair.tcl`) still gives the slice view's scalar setup arcs as its reason. The rule itself still serves, since an edge like run 039's 198 ps lies past the tables' 160 ps, but the comment is out of date. Changing the file reruns both levels' ECO stages, so it waits for the next layout.
 - The hand-off SDC names one reference register a clock for every corner, while sign-off takes the nearest at each corner. A port path can therefore read up to the offset stated in the file's header away from sign-off (1.5 ps for `clk_dl` at SS on run 030's layout). In run 056 `make check-sdc` read the slice's files back within 0.436 ps of sign-off, and the quad's within 0.417 ps on register paths and within the stated offset (1.166 ps at SS, 1.110 ps at FF for `clk_core`) on port paths, at both modes and corners.
